@@ -1,0 +1,26 @@
+{
+  "top": "nsh_classifier",
+  "files": ["rtl/pkg/nsh_pkg.sv", "rtl/common/*.sv", "rtl/pipe/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.6896, "target_ns": 0.6896},
+    {"port": "buf_clk", "period_ns": 0.8, "target_ns": 0.8}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "buf_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "nsh_classifier_tb",
+    "files": ["model/nsh_model_pkg.sv", "tb/nsh_stimulus_pkg.sv", "tb/nsh_bench_if.sv", "tb/nsh_bench_pkg.sv", "tb/nsh_classifier_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": null,
+    "plusargs": ["+test=latency", "+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/nsh_model_pkg.sv",
+  "macros": ["fakeram_256x128", "fakeram7_128x64", "nsh_pipe"],
+  "platform": "asap7",
+  "flow": {"config": "flow/nsh_classifier/config.mk", "sdc": ["constraints/nsh_classifier.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,96 @@
+library (tiny_SS) {
+  delay_model : table_lookup;
+  time_unit : "1ps";
+  capacitive_load_unit (1,ff);
+  lu_table_template (delay_2x3) {
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1 ("5, 10");
+    index_2 ("1, 2, 4");
+  }
+  cell (BUFx1_TINY) {
+    area : 0.1;
+    pin (A) {
+      direction : input;
+      capacitance : 0.5;
+      max_transition : 320;
+    }
+    pin (Y) {
+      direction : output;
+      function : "A";
+      max_capacitance : 46.08;
+      timing () {
+        related_pin : "A";
+        timing_sense : positive_unate;
+        cell_rise (delay_2x3) {
+          index_1 ("5, 10");
+          index_2 ("1, 2, 4");
+          values ( \
+            "10.6, 21.73, 0.23108", \
+            "7.42, -3.445, 35.847504" \
+          );
+        }
+        rise_transition (delay_2x3) {
+          index_1 ("5, 10");
+          index_2 ("1, 2, 4");
+          values ( \
+            "1.59e-03, 106, 0", \
+            "6.2896478e-08, 0.00954, 0.24062" \
+          );
+        }
+        cell_fall (scalar) { values ("13.25"); }
+        fall_transition (delay_2x3)
+        {
+          index_1 ("5, 10");
+          index_2 ("1, 2, 4");
+          values ("0.53, 1.06, 2.12", "3.18, 4.24, 265")
+        }
+      }
+      internal_power () {
+        related_pin : "A";
+        rise_power (delay_2x3) {
+          index_1 ("5, 10");
+          index_2 ("1, 2, 4");
+          values ( \
+            "0.6, 0.7, 0.8", \
+            "0.9, 1.0, 1.1" \
+          );
+        }
+      }
+    }
+  }
+  cell (DFF_TINY) {
+    pin (D) {
+      direction : input;
+      capacitance : 0.6;
+      timing () {
+        related_pin : "CLK";
+        timing_type : setup_rising;
+        rise_constraint (delay_2x3) {
+          index_1 ("5, 10");
+          index_2 ("1, 2, 4");
+          values ( \
+            "13.0625, 9.19343, 5.56543", \
+            "-9.12105, -17.8139, -33.8184" \
+          );
+        }
+      }
+    }
+    pin (QN) {
+      direction : output;
+      function : "IQN";
+      timing () {
+        related_pin : "CLK";
+        timing_type : rising_edge;
+        cell_fall (delay_2x3) {
+          index_1 ("5, 10");
+          index_2 ("1, 2, 4");
+          values ( \
+            "+2.12, 4.24, 1060", \
+            "0.000106, 13086.419634, 105.9894" \
+          );
+        }
+      }
+    }
+  }
+}
