@@ -97,3 +97,8 @@ The plan was reviewed before design work by readers who had no part in it and we
      - serious
      - The staged index must keep the rule's priority against every overlapping rule, and the rules in between are moved first where none is free. This is a rule for software and is given in the interface document.
      - bench run ``test=swap`` with overlapping rules
+   * - A1
+     - The dispatcher binds lane N to pipes N and N+4 in place of spreading packets over all eight. At 8 slots a lane streams a packet into one pipe at half rate, so four lanes of four-flit packets reach about 2.5 flits a cycle, below the 3.8 goal.
+     - minor
+     - None at 16 slots, where a pipe takes a flit every cycle and a lane never needs more than one pipe. ``SLOTS`` stays at 16, and the plan says that 8 slots lowers the throughput.
+     - bench run ``test=workload``, ``FIGURE flits_per_cycle``

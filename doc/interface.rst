@@ -112,7 +112,7 @@ In each lane and result port name, N is the lane number, 0 to 3.
      - out
      - 1024
      - ``buf_clk``
-     - ``pb_in_data`` two ``buf_clk`` cycles later
+     - ``pb_in_data`` two ``buf_clk`` cycles later, while ``pb_out_valid`` is 1
    * - ``scan_mode``
      - in
      - 1
@@ -324,7 +324,7 @@ Ports of the pipe
    * - ``in_first``, ``in_last``
      - in
      - 1 each
-     - first and last flit of a packet
+     - first and last flit of a packet, both 0 in a token cycle
    * - ``in_lane``
      - in
      - 2

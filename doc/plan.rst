@@ -77,13 +77,15 @@ Top
    * - configuration decoder
      - turns a lane-0 packet with service path identifier 0xFFFFFF into a write or read token
    * - dispatcher
-     - assigns each packet to a free pipe, streams its flits one a cycle, and sends tokens to all eight pipes in a cycle with no flit once every started packet has finished
+     - assigns each packet of lane N to whichever of pipes N and N+4 is free, streams its flits one a cycle, and sends tokens to all eight pipes in a cycle with no flit once every started packet has finished
    * - collector
      - merges the eight pipes' results onto the four result streams
    * - bus stages
      - two 1,025-bit register stages on ``buf_clk``
    * - reset and clock wrappers
      - reset synchronisers and the clock-gate wrapper
+
+A lane has at most one packet in progress, so at 16 slots one free pipe of its two is always at hand, and the lane loses no throughput by being bound to one pipe column. Binding the lanes removes a 4-to-1 selection of 512-bit flits at the input of every pipe, and the lanes' wires stay in their own column of the spine.
 
 Each lane's flits reach the pipes in order and each pipe has a fixed latency, so each lane's results leave the pipes in its packet order, at most one a cycle, and the collector needs no reorder storage.
 

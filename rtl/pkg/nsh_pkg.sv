@@ -5,7 +5,7 @@ package nsh_pkg;
   localparam int FLIT_BYTES = 64;
   localparam int FLIT_BITS = 8 * FLIT_BYTES;
   localparam int FLIT_SLOTS = FLIT_BYTES / 4;
-  localparam int FLIT_PERIOD = FLIT_SLOTS / SLOTS;
+  localparam int FLIT_PERIOD = (FLIT_SLOTS + SLOTS - 1) / SLOTS;
 
   // classifier
   localparam int LANES = 4;

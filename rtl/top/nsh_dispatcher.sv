@@ -1,0 +1,136 @@
+module nsh_dispatcher
+  import nsh_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 reset_n,
+
+  input  logic [LANES-1:0]     head_valid,
+  input  logic [LANES-1:0]     head_last,
+  input  logic                 head_config,
+  input  logic [7:0]           head_opcode,
+  input  logic [2:0]           head_pipe,
+
+  input  logic [LANES-1:1]     port_valid,
+  input  logic                 config_start,
+
+  output logic [PIPES-1:0]     send,
+  output logic [LANES-1:0]     pop,
+  output logic [LANES-1:0]     pop_counted,
+  output logic                 token,
+  output logic [PIPES-1:0]     respond,
+  output logic                 hold
+);
+
+  // lane N streams into pipe N or pipe N + LANES; select 0 is the first of the two
+  logic [LANES-1:0] lane_open_q;
+  logic [LANES-1:0] lane_select_q;
+  logic [LANES-1:0] next_select;
+  logic [LANES-1:0] target;
+  logic [LANES-1:0] head_flit;
+  logic [PIPES-1:0] pipe_ready;
+  logic [LANES-1:1] lane_quiet;
+  logic             drained_q;
+  logic [1:0]       pending_q;
+  logic [1:0]       pending_next;
+  logic             hold_q;
+  logic [2:0]       respond_index;
+
+  // pipe pacing below 16 slots
+  if (FLIT_PERIOD > 1) begin : g_pace
+    logic [PIPES-1:0][1:0] wait_q;
+
+    for (genvar p = 0; p < PIPES; p++) begin : g_pipe
+      assign pipe_ready[p] = wait_q[p] == 2'd0;
+
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          wait_q[p] <= 2'd0;
+        end else if (send[p] || token) begin
+          wait_q[p] <= 2'(FLIT_PERIOD - 1);
+        end else if (wait_q[p] != 2'd0) begin
+          wait_q[p] <= wait_q[p] - 2'd1;
+        end
+      end
+    end
+
+    // alternate, unless only the pipe used last is ready
+    for (genvar n = 0; n < LANES; n++) begin : g_choice
+      logic same_ready;
+      logic other_ready;
+
+      assign same_ready = lane_select_q[n] ? pipe_ready[n + LANES] : pipe_ready[n];
+      assign other_ready = lane_select_q[n] ? pipe_ready[n] : pipe_ready[n + LANES];
+      assign next_select[n] = lane_select_q[n] ^ (other_ready | ~same_ready);
+    end
+  end else begin : g_no_pace
+    assign pipe_ready = '1;
+    assign next_select = ~lane_select_q;
+  end
+
+  // flit dispatch, a packet stays on its pipe
+  for (genvar n = 0; n < LANES; n++) begin : g_lane
+    assign target[n] = lane_open_q[n] ? lane_select_q[n] : next_select[n];
+    assign send[n] = head_flit[n] & ~target[n] & pipe_ready[n];
+    assign send[n + LANES] = head_flit[n] & target[n] & pipe_ready[n + LANES];
+    assign pop_counted[n] = send[n] | send[n + LANES];
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        lane_open_q[n] <= 1'b0;
+        lane_select_q[n] <= 1'b1;
+      end else if (pop_counted[n]) begin
+        lane_open_q[n] <= ~head_last[n];
+        lane_select_q[n] <= target[n];
+      end
+    end
+  end
+
+  assign head_flit[0] = head_valid[0] & ~head_config;
+  assign head_flit[LANES-1:1] = head_valid[LANES-1:1];
+
+  // token drain: lanes 1 to 3 with nothing buffered and no packet streaming, so their last flits have gone.
+  // A lane stays so for the next cycle, apart from a new first flit that then follows the token, so the
+  // test is registered.
+  assign lane_quiet = ~port_valid & ~head_valid[LANES-1:1] & ~lane_open_q[LANES-1:1];
+  assign token = head_valid[0] & head_config & drained_q & (&pipe_ready);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      drained_q <= 1'b0;
+    end else begin
+      drained_q <= &lane_quiet;
+    end
+  end
+
+  assign pop = {pop_counted[LANES-1:1], pop_counted[0] | token};
+
+  // commands seen and not yet sent; more than one can be taken while the ready is turning
+  always_comb begin
+    pending_next = pending_q;
+    if (config_start && !token) begin
+      pending_next = pending_q + 2'd1;
+    end else if (token && !config_start) begin
+      pending_next = pending_q - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending_q <= 2'd0;
+      hold_q <= 1'b0;
+    end else begin
+      pending_q <= pending_next;
+      hold_q <= pending_next != 2'd0;
+    end
+  end
+
+  assign hold = hold_q;
+
+  // responding pipe: the addressed one for a read, pipe 0 otherwise
+  assign respond_index = head_opcode == OP_READ ? head_pipe : 3'd0;
+
+  for (genvar p = 0; p < PIPES; p++) begin : g_respond
+    assign respond[p] = respond_index == 3'(p);
+  end
+
+endmodule
