@@ -1,26 +1,83 @@
 {
   "top": "nsh_classifier",
-  "files": ["rtl/pkg/nsh_pkg.sv", "rtl/common/*.sv", "rtl/pipe/*.sv", "rtl/top/*.sv"],
+  "files": [
+    "rtl/pkg/nsh_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/pipe/*.sv",
+    "rtl/top/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.6896, "target_ns": 0.6896},
-    {"port": "buf_clk", "period_ns": 0.8, "target_ns": 0.8}
+    {
+      "port": "core_clk",
+      "period_ns": 0.6896,
+      "target_ns": 0.6896
+    },
+    {
+      "port": "buf_clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "buf_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "buf_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "nsh_classifier_tb",
-    "files": ["model/nsh_model_pkg.sv", "tb/nsh_stimulus_pkg.sv", "tb/nsh_bench_if.sv", "tb/nsh_bench_pkg.sv", "tb/nsh_classifier_tb.sv"],
+    "files": [
+      "model/nsh_model_pkg.sv",
+      "tb/nsh_stimulus_pkg.sv",
+      "tb/nsh_bench_if.sv",
+      "tb/nsh_bench_pkg.sv",
+      "tb/nsh_classifier_tb.sv"
+    ],
     "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": ["+test=latency", "+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 8,
+    "plusargs": [
+      "+test=latency",
+      "+test=workload",
+      "+test=config",
+      "+test=config +seed=2",
+      "+test=malformed",
+      "+test=tlv132",
+      "+test=core_reset",
+      "+test=buf_reset",
+      "+test=both_reset",
+      "+test=reset_resume",
+      "+test=config_gap",
+      "+test=rule_swap"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/nsh_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram7_128x64", "nsh_pipe"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64",
+    "nsh_pipe"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/nsh_classifier/config.mk", "sdc": ["constraints/nsh_classifier.sdc"]},
+  "flow": {
+    "config": "flow/nsh_classifier/config.mk",
+    "sdc": [
+      "constraints/nsh_classifier.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
