@@ -1,0 +1,15 @@
+# synthesis: gatesyn with the project's script
+SYNTHESIS_EXE ?= gatesyn
+SYNTHESIS_SCRIPT := tools/synthesis.tcl
+FLOW_THREADS ?= 8
+
+# $(call synthesize,TOP,FILES,SDC,LIBS,LEFS,DONT_USE,NETLIST,REPORTS)
+# The run record makes the exit code tell whether the run came to its end.
+synthesize = mkdir -p $(8) && \
+  SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_LIBS='$(4)' SYNTH_LEFS='$(5)' \
+  SYNTH_DONT_USE='$(6)' SYNTH_NETLIST='$(7)' SYNTH_REPORTS='$(8)' SYNTH_THREADS=$(FLOW_THREADS) \
+  $(SYNTHESIS_EXE) --run-record $(8)/run.json $(SYNTHESIS_SCRIPT) > $(8)/synthesis.log 2>&1
+
+# place and route: laypnr runs the stock flow's steps and the project's hooks
+LAYOUT_EXE ?= $(shell command -v laypnr)
+LAYOUT_FLOW_VARIABLES = OPENROAD_EXE=$(LAYOUT_EXE)
