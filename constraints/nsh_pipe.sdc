@@ -45,9 +45,20 @@ set_load 10 [all_outputs]
 # ports, registered on both sides of the boundary with half the period on each side
 set core_arrival [at_mean_arrival core_clk]
 set half_period [expr {0.5 * $core_period}]
-set inputs [get_ports {rst_n in_* scan_en scan_mode scan_in*}]
+set inputs [get_ports {rst_n in_* scan_in*}]
 set_input_delay {*}$core_arrival -max $half_period $inputs
 set_input_delay {*}$core_arrival -min 0 $inputs
+
+# scan_en and scan_mode are static in operation and change only between shift cycles of 10 ns, and they
+# fan out unregistered to clock gates and scan flops. the flow, which leaves them free for hold repair,
+# gives them the whole period; sign-off holds both by case analysis in every mode.
+set test_inputs [get_ports {scan_en scan_mode}]
+if {$::timing_mode eq "flow"} {
+    set_input_delay {*}$core_arrival -max 0 $test_inputs
+} else {
+    set_input_delay {*}$core_arrival -max $half_period $test_inputs
+}
+set_input_delay {*}$core_arrival -min 0 $test_inputs
 set outputs [get_ports {res_* scan_out*}]
 set_output_delay {*}$core_arrival -max $half_period $outputs
 set_output_delay {*}$core_arrival -min 0 $outputs
