@@ -13,3 +13,19 @@ synthesize = mkdir -p $(8) && \
 # place and route: laypnr runs the stock flow's steps and the project's hooks
 LAYOUT_EXE ?= $(shell command -v laypnr)
 LAYOUT_FLOW_VARIABLES = OPENROAD_EXE=$(LAYOUT_EXE)
+
+# equivalence of each level's last netlist to the RTL, by eqcheck
+PIPE_LAST_NETLIST ?= build/nsh_pipe/orfs/results/asap7/nsh_pipe/base/6_final.v
+TOP_LAST_NETLIST ?= build/nsh_classifier/synth.v
+
+.PHONY: equivalence-pipe equivalence-top reset-simulation
+equivalence-pipe:
+	bash tools/eqcheck/run.sh nsh_pipe $(PIPE_LAST_NETLIST)
+
+equivalence-top:
+	bash tools/eqcheck/run.sh nsh_classifier $(TOP_LAST_NETLIST)
+
+# four-state simulation from an unknown start: no control output is unknown once reset has acted
+reset-simulation:
+	bash tools/xreset/run.sh nsh_classifier
+	bash tools/xreset/run.sh nsh_pipe
