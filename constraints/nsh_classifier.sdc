@@ -87,9 +87,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lappend core_scan_out "scan_out\[$chain\]"
     }
 }
-set core_test_inputs [get_ports [concat scan_en scan_mode $core_scan_in]]
+set core_test_inputs [get_ports $core_scan_in]
 set_input_delay {*}$core_arrival -max [expr {$test_share * $core_period}] $core_test_inputs
 set_input_delay {*}$core_arrival -min 0 $core_test_inputs
+
+# scan_en and scan_mode are static in operation and change only between shift cycles of 10 ns, and they
+# fan out unregistered to clock gates, scan flops and the pipes. the flow, which leaves them free for hold
+# repair, gives them the whole period; sign-off holds both by case analysis in every mode.
+set test_controls [get_ports {scan_en scan_mode}]
+if {$::timing_mode eq "flow"} {
+    set_input_delay {*}$core_arrival -max 0 $test_controls
+} else {
+    set_input_delay {*}$core_arrival -max [expr {$test_share * $core_period}] $test_controls
+}
+set_input_delay {*}$core_arrival -min 0 $test_controls
 set_output_delay {*}$core_arrival -max [expr {$test_share * $core_period}] [get_ports $core_scan_out]
 set_output_delay {*}$core_arrival -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$buffer_arrival -max [expr {$test_share * $buffer_period}] [get_ports $bus_scan_in]

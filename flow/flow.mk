@@ -142,14 +142,15 @@ $(PIPE_BUILD)/final.gds: $(PIPE_KEYS)/final.key | $(PIPE_RESULTS)/6_final.odb
 	$(call pipe-step,gds,$(PIPE_ORFS_MAKE) do-gds)
 	cp $(PIPE_RESULTS)/6_final.gds $@
 
-# timing views at each corner and the abstract, one corner to a session
-PIPE_VIEWS = $(foreach corner,slow typical fast,$(PIPE_BUILD)/views/nsh_pipe_$(corner).lib)
+# timing views at each sign-off corner and the abstract, one corner to a session
+orfs_corner = $(patsubst SS_aged,slow,$(patsubst TT,typical,$(patsubst FF,fast,$(1))))
+PIPE_VIEWS = $(foreach corner,SS_aged TT FF,$(PIPE_BUILD)/views/nsh_pipe.$(corner).lib)
 
-$(PIPE_BUILD)/views/nsh_pipe_%.lib: $(PIPE_KEYS)/final.key | $(PIPE_RESULTS)/6_final.odb
-	$(call pipe-step,views_$*,$(PIPE_ORFS_MAKE) run CORNERS=$* RUN_SCRIPT=$(abspath flow/common/write_views.tcl) \
-	  RUN_LOG_NAME_STEM=views_$* VIEWS_DIR=$(abspath $(PIPE_BUILD)/views))
+$(PIPE_BUILD)/views/nsh_pipe.%.lib: $(PIPE_KEYS)/final.key | $(PIPE_RESULTS)/6_final.odb
+	$(call pipe-step,views_$*,$(PIPE_ORFS_MAKE) run CORNERS=$(call orfs_corner,$*) VIEW_NAME=$* \
+	  RUN_SCRIPT=$(abspath flow/common/write_views.tcl) RUN_LOG_NAME_STEM=views_$* VIEWS_DIR=$(abspath $(PIPE_BUILD)/views))
 
-$(PIPE_BUILD)/views/nsh_pipe.lef: $(PIPE_BUILD)/views/nsh_pipe_slow.lib
+$(PIPE_BUILD)/views/nsh_pipe.lef: $(PIPE_BUILD)/views/nsh_pipe.SS_aged.lib
 
 .PHONY: nsh_pipe_synth nsh_pipe_floorplan nsh_pipe_place nsh_pipe_cts nsh_pipe_route nsh_pipe_final \
   nsh_pipe_views

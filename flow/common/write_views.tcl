@@ -14,7 +14,7 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 
 file mkdir $::env(VIEWS_DIR)
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $view_corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+write_timing_model -scene $view_corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME).$::env(VIEW_NAME).lib
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
 }

@@ -1,7 +1,29 @@
 set block [ord::get_db_block]
 set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
 
-# leaf nets of the register tree: driven by a tree buffer, loaded by register clock pins
+# a tree buffer whose input reaches the clock port through buffers alone, with no clock gate on the way
+proc ungated {buffer} {
+  while {1} {
+    set net [[$buffer findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+      return 0
+    }
+  }
+}
+
+# leaf nets of the ungated register tree: driven by a tree buffer, loaded by register clock pins
 set leaves {}
 foreach net [$block getNets] {
   set driver ""
@@ -13,7 +35,7 @@ foreach net [$block getNets] {
       incr sinks
     }
   }
-  if {$sinks > 0 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+  if {$sinks > 0 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]] && [ungated $driver]} {
     lappend leaves $driver
   }
 }
