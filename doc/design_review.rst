@@ -16,12 +16,12 @@ The plan was reviewed before design work by readers who had no part in it and we
      - A one-flit packet with Length 2 has no context headers, yet the walker chains from byte 8 into the inner packet, where a MAC address reads as a TLV header and can match a programmed pair.
      - serious
      - TLV starts at or beyond the header length (Length x 4 bytes from the first flit) are masked outside the walker loop. Fields beyond the header give 0.
-     - bench run ``test=review``: a programmed pair forged after the header at several lengths
+     - bench run ``test=malformed``: a programmed pair forged after the header at ten lengths and across flit ends
    * - R2
      - A TLV at slot 15 with length 127 (132 bytes) puts the next start 33 slots past the flit's end. A carry sized for one flit wraps and decodes payload as a header, and a field near the TLV's end lies two flits after its header.
      - serious
      - The walker carries up to 33 slots. Extractors hold the matched TLV's absolute position across flits.
-     - header set in tests/cases with a 132-byte TLV at every start slot from 2 to 15, a field in its last bytes
+     - bench run ``test=tlv132``: the header set in tests/cases with a 132-byte TLV at every start slot from 2 to 15, a field in its last bytes
    * - R3
      - A 128-bit match row cannot be read back through a 64-bit action field.
      - serious
@@ -31,17 +31,17 @@ The plan was reviewed before design work by readers who had no part in it and we
      - A write token broadcast while a lane streams a four-flit packet lands between its flits, and the packet sees half old and half new pairs. With staggered lanes the token never finds a free cycle, and eight pipes give eight results for one command.
      - serious
      - While a token waits no lane starts a packet. Packets in progress finish and the token goes to all pipes in a cycle with no flit. Exactly one pipe responds.
-     - bench run ``test=config`` with writes while every lane is mid-packet; both protocol models
+     - bench runs ``test=config`` and ``test=config_gap`` with writes while every lane is mid-packet; both protocol models
    * - R5
      - Changing a rule takes four row writes, and between them a key can hit a rule that neither the old nor the new table set holds.
      - serious
      - Each write is atomic. A rule is staged at a free index and swapped in by one write of the 128-bit rule-enable register.
-     - bench run ``test=swap`` in mid-traffic, every result checked against the model
+     - bench run ``test=rule_swap`` in mid-traffic, every result checked against the model
    * - R6
      - ``core_rst_n`` falls just after an edge while ``hdr0_ready`` is 1. The sender counts a flit as taken while the port register clears it, and pipes that sample the reset on different edges let one pipe miss a token.
      - serious
      - Assertion and release are both synchronised, the synchronised reset reaches all pipes at equal register depth, ``hdrN_ready`` is gated by the synchronised reset, and the lanes are released after the pipes. Minimum lengths are specified.
-     - bench run ``test=reset``: each reset alone and both together in mid-traffic, with a token at each pipe stage, then a read of every pipe's tables
+     - bench runs ``test=core_reset``, ``test=buf_reset`` and ``test=both_reset``: each reset alone and both together at the minimum length in mid-traffic during a burst of writes, then a read of every pipe's tables
    * - R7
      - The latency table counted one AND stage where the text had two, and at 8 slots a four-flit packet's last flit arrives three cycles late (22 cycles).
      - serious
@@ -51,52 +51,52 @@ The plan was reviewed before design work by readers who had no part in it and we
      - Scan-in arcs stay timed in ``func``. A pipe's last chain flop 300 um inside it, 470 um of spine and a 50% output budget leave negative slack on the top's scan output.
      - serious
      - Pipe chains start and end on flops at the pipe's scan pins, and the top puts a chain flop beside each pipe's scan pins and each top scan port.
-     - placed top timing in ``func`` with scan stitched; the floorplan and scan check
+     - the floorplan and scan check on the placed top (chains of 834 flops at most, a flop beside each pipe's scan pins); placed top timing in ``func``
    * - R9
      - The core clock crosses 168 um of channel with no cells. Unbuffered M7 gives 57 to 68 ps of transition against 50 ps.
      - serious
      - A clock-buffer island at mid-height of the central south channel keeps segments to about 90 um.
-     - routed top, clock transition at ``SS_aged``
+     - routed top, clock transition at ``SS_aged`` (not yet run: the top is placed only)
    * - R10
      - With M5 straps only over the SRAMs, the central column's rails join the grid only where an M6 strap crosses them, about one row in 40.
      - serious
      - M5 straps run across the whole pipe.
-     - pipe grid check in the early and the full sign-off run
+     - pipe ``grid`` check of the whole sign-off run, passed
    * - R11
      - The farthest pipe clock pin is about 720 um from the root, which needs about 350 ps in the top, not 300.
      - minor
      - Insertion budget of 360 ps in the top and 250 ps in the pipe (610 of 650).
-     - insertion-delay report on the routed levels and flat
+     - pipe: 246 ps in the whole sign-off run; the top and the flat figure wait for the routed top
    * - R12
      - A BUFx4 driving 180 um of M7 gives about 115 ps at the load, and the default wire resistance makes repair buffer over the pipes.
      - minor
      - BUFx12f-class drivers on every lane and result crossing, estimated with M7's resistance and capacitance, never buffered over a pipe.
-     - placed top, transition on the crossing nets
+     - placed top, transition on the crossing nets (open: the placed top still has transition misses)
    * - S1
      - An extractor reads 2 bytes at offset 4 of a TLV of length 0. The bytes belong to the next TLV, so a sender can choose key bits by shortening a TLV.
      - serious
      - A TLV field is 0 unless both bytes lie inside the matched TLV's unpadded length, the header length and the flits received.
-     - bench run ``test=review``: short TLVs followed by another TLV
+     - bench run ``test=malformed``: matched TLVs of length 0 to 7 followed by another TLV
    * - S2
      - A header with MD type 1 has fixed context data at bytes 8 to 23, which the walker reads as TLVs and can match a programmed pair.
      - serious
      - The MD type is taken with the Length from the first flit, and every TLV start is masked unless it is 2. Header fields still work.
-     - bench run ``test=review``: MD type 1 headers whose context imitates a programmed pair
+     - bench run ``test=malformed``: MD types 0, 1, 3 and 15 with context that imitates a programmed pair
    * - S3
      - After a core reset in mid-packet, the sender holds the next flit valid and the block takes it as a new header, which could even be a configuration packet.
      - serious
      - Each lane has ``hdrN_first``. After a core reset a lane accepts and discards flits until one has it set.
-     - bench run ``test=reset``: a reset after each flit of a packet that the sender then resumes
+     - bench run ``test=reset_resume``: a reset after each flit of a packet that the sender then resumes
    * - S4
      - A lane pauses inside a packet while a write waits, so every lane stalls for the whole gap. A dispatcher built to a three-cycle drain would instead put the token inside the paused packet.
      - serious
      - Gaps are legal and the drain ends on last flits, not on a count. A sender must finish a started packet without waiting on another lane.
-     - bench run ``test=config`` with a long gap during a write; both protocol models with gaps
+     - bench run ``test=config_gap``: a packet held open 60 cycles during a write; both protocol models with gaps
    * - S5
      - Swapping a modified rule into a free index of lower priority than an overlapping rule changes which rule wins.
      - serious
      - The staged index must keep the rule's priority against every overlapping rule, and the rules in between are moved first where none is free. This is a rule for software and is given in the interface document.
-     - bench run ``test=swap`` with overlapping rules
+     - bench run ``test=rule_swap`` with overlapping rules 10, 20, 40 and 90
    * - A1
      - The dispatcher binds lane N to pipes N and N+4 in place of spreading packets over all eight. At 8 slots a lane streams a packet into one pipe at half rate, so four lanes of four-flit packets reach about 2.5 flits a cycle, below the 3.8 goal.
      - minor
