@@ -1,0 +1,57 @@
+TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT ?= $(abspath $(TOP_FLOW_DIR)/../..)
+TOP_BUILD ?= $(PROJECT_ROOT)/build/nsh_classifier
+PIPE_VIEW_DIR ?= $(PROJECT_ROOT)/build/nsh_pipe/views
+
+export DESIGN_NAME = nsh_classifier
+export DESIGN_NICKNAME = nsh_classifier
+export PLATFORM = asap7
+export WORK_HOME = $(TOP_BUILD)/orfs
+export NUM_CORES ?= 4
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(TOP_BUILD)/synth.v
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/nsh_classifier.sdc
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# corners: the aged slow view and the unscaled fast one, each with the pipe's view
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(AGED_LIB_FILES) $(PIPE_VIEW_DIR)/nsh_pipe.SS_aged.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PIPE_VIEW_DIR)/nsh_pipe.FF.lib
+export ADDITIONAL_LEFS += $(PIPE_VIEW_DIR)/nsh_pipe.lef
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/parasitics.tcl
+
+# floorplan: two rows of four pipes around a 124 um spine
+export DIE_AREA = 0 0 1100.16 486.0
+export CORE_AREA = 0 1.08 1100.16 484.92
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# scan flops are swapped in after the floorplan; the reset synchronisers stay plain
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export SCAN_KEEP_OUT = *reset_sync.*
+
+# placement
+export PLACE_DENSITY ?= 0.55
+export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_post.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
+export SETUP_SLACK_MARGIN ?= 0
+export HOLD_SLACK_MARGIN ?= 10
+
+# clock tree: the stock tree, then the trunk up the channel through the island, then repair
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+
+# routing: M7 is the only signal layer above the pipes, M8 and M9 carry power
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_pre.tcl

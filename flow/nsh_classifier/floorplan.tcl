@@ -1,0 +1,140 @@
+source [file join [file dirname [info script]] geometry.tcl]
+
+set block [ord::get_db_block]
+
+proc insts_under {prefix} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "${prefix}.*" [$inst getName]] || [string match "${prefix}/*" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] == 0} {
+    utl::error FLW 811 "no instance lies under $prefix"
+  }
+  return $found
+}
+
+proc add_region {name box insts} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  utl::info FLW 812 "region $name holds [llength $insts] instances"
+}
+
+# pipes
+set pipes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "nsh_pipe"} {
+    lappend pipes [$inst getName]
+  }
+}
+set pipes [lsort -dictionary $pipes]
+if {[llength $pipes] != 8} {
+  utl::error FLW 813 "expected eight nsh_pipe instances, found [llength $pipes]"
+}
+
+# the south row faces north (R0) and the north row is mirrored to face south (MX)
+foreach name $pipes index {0 1 2 3 4 5 6 7} {
+  set column [expr {$index % 4}]
+  if {$index < 4} {
+    set y $::plan::south_row
+    set orientation R0
+  } else {
+    set y $::plan::north_row
+    set orientation MX
+  }
+  place_macro -macro_name $name -location [list [::plan::column_x $column] $y] -orientation $orientation
+  [$block findInst $name] setPlacementStatus LOCKED
+}
+
+# channels carry no cells, except the clock-buffer island at mid-height of the central south channel
+cut_rows -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+set north_top [expr {$::plan::north_row + $::plan::pipe_height}]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [$box yMin]]
+  set channel -1
+  foreach k {0 1 2} {
+    if {$x > [::plan::channel_low $k] && $x < [::plan::channel_high $k]} {
+      set channel $k
+    }
+  }
+  set beside_pipes [expr {($y >= $::plan::south_row && $y < $::plan::spine_low) || ($y >= $::plan::north_row && $y < $north_top)}]
+  set in_island [expr {$channel == 1 && $y >= $::plan::island_low && $y < $::plan::island_high}]
+  if {$channel >= 0 && $beside_pipes && !$in_island} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+utl::info FLW 814 "removed $removed channel rows outside the island"
+
+# Lane ports in the south strip, with the gates that feed their registers and the ready
+# outputs within a few levels, since synthesis gives those gates no module in their names.
+proc fanin_cone {seeds members depth} {
+  set frontier $seeds
+  for {set level 0} {$level < $depth && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach iterm $frontier {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {![$driver isOutputSignal] || [dict exists $members $inst] || [$master isSequential] \
+          || [$master getType] eq "BLOCK" || [string match ICG* [$master getName]]} {
+          continue
+        }
+        dict set members $inst 1
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next $input
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $members
+}
+
+set members [dict create]
+set seeds {}
+foreach prefix {u_port0 u_port1 u_port2 u_port3 u_lane_reset_sync} {
+  foreach inst [insts_under $prefix] {
+    dict set members $inst 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+        lappend seeds $iterm
+      }
+    }
+  }
+}
+foreach port [get_ports hdr*_ready] {
+  set bterm [$block findBTerm [get_name $port]]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend seeds $iterm
+    }
+  }
+}
+set members [fanin_cone $seeds $members 8]
+add_region lane_ports [list 0 0 $::plan::die_width $::plan::south_row] [dict keys $members]
+
+# Bus stages a quarter of the die in from each edge, both 10 um east of the quarter points,
+# which gives the output side, with its clock-to-output, the input side's slack.
+set stage_width 30.0
+foreach name {u_bus_west u_bus_east} quarter {0.25 0.75} {
+  set x [expr {$::plan::die_width * $quarter + 10.0}]
+  set box [list [expr {$x - $stage_width / 2.0}] $::plan::spine_low [expr {$x + $stage_width / 2.0}] $::plan::spine_high]
+  add_region $name $box [insts_under $name]
+}

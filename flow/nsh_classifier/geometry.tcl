@@ -1,0 +1,56 @@
+namespace eval ::plan {
+  variable south_strip 15.12
+  variable north_strip 10.8
+  variable island_height 10.8
+
+  # pipe columns stay on the M5 and M7 track grids, so the pipe pins line up with the top's tracks
+  variable grid 0.192
+
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  variable die_width [ord::dbu_to_microns [$die dx]]
+  variable die_height [ord::dbu_to_microns [$die dy]]
+  variable centre [expr {$die_width / 2.0}]
+
+  set master [[ord::get_db] findMaster nsh_pipe]
+  if {$master eq "NULL"} {
+    utl::error FLW 800 "no LEF view of nsh_pipe is loaded"
+  }
+  variable pipe_width [ord::dbu_to_microns [$master getWidth]]
+  variable pipe_height [ord::dbu_to_microns [$master getHeight]]
+
+  # channels of at least 8 um, so that the pitch of the columns is a whole number of grid steps
+  variable pitch [expr {$grid * ceil(($pipe_width + 8.0) / $grid - 1e-6)}]
+  variable channel [expr {$pitch - $pipe_width}]
+  variable row_width [expr {4 * $pipe_width + 3 * $channel}]
+  variable first_column [expr {$grid * round(($die_width - $row_width) / 2.0 / $grid)}]
+  variable south_row $south_strip
+  variable north_row [expr {$die_height - $north_strip - $pipe_height}]
+  variable spine_low [expr {$south_row + $pipe_height}]
+  variable spine_high $north_row
+
+  proc column_x {column} {
+    variable first_column
+    variable pitch
+    return [expr {$first_column + $column * $pitch}]
+  }
+
+  # channel k lies east of column k
+  proc channel_low {k} {
+    variable pipe_width
+    return [expr {[column_x $k] + $pipe_width}]
+  }
+
+  proc channel_high {k} {
+    variable channel
+    return [expr {[channel_low $k] + $channel}]
+  }
+
+  variable island_low [expr {$south_row + $pipe_height / 2.0 - $island_height / 2.0}]
+  variable island_high [expr {$island_low + $island_height}]
+
+  if {$first_column < 0 || $first_column + $row_width > $die_width || $channel > 12.0 || $spine_high - $spine_low < 120.0} {
+    utl::error FLW 802 [format "pipes of %.3f x %.3f um leave no room in a die of %.3f x %.3f um" \
+      $pipe_width $pipe_height $die_width $die_height]
+  }
+}

@@ -1,0 +1,98 @@
+source [file join [file dirname [info script]] geometry.tcl]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set strap_width 1.6
+set strap_pitch 10.8
+
+# The pipes' M6 supply pins meet M9 through stacked vias, whose M8 landing must not
+# fall on an M8 strap of the other net. The M8 straps are therefore laid in a
+# gap between the M6 pins of both pipe rows.
+set pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "nsh_pipe"} {
+    continue
+  }
+  set base [[$inst getBBox] yMin]
+  set height [[$inst getMaster] getHeight]
+  set mirrored [expr {[$inst getOrient] eq "MX"}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M6"} {
+          continue
+        }
+        if {$mirrored} {
+          set low [expr {$base + $height - [$box yMax]}]
+          set high [expr {$base + $height - [$box yMin]}]
+        } else {
+          set low [expr {$base + [$box yMin]}]
+          set high [expr {$base + [$box yMax]}]
+        }
+        lappend pins [list [ord::dbu_to_microns $low] [ord::dbu_to_microns $high]]
+      }
+    }
+  }
+}
+if {[llength $pins] == 0} {
+  utl::error FLW 821 "no M6 supply pin found on the pipes"
+}
+
+set clearance 0.3
+set m8_offset ""
+for {set step 0} {$step < 108 && $m8_offset eq ""} {incr step} {
+  set offset [expr {$step * 0.1}]
+  set clear 1
+  for {set low [expr {$::plan::south_row + $offset}]} {$low < $::plan::north_row + $::plan::pipe_height && $clear} \
+    {set low [expr {$low + $strap_pitch / 2.0}]} {
+    set high [expr {$low + $strap_width}]
+    foreach pin $pins {
+      lassign $pin pin_low pin_high
+      if {$pin_low < $high + $clearance && $pin_high > $low - $clearance} {
+        set clear 0
+        break
+      }
+    }
+  }
+  if {$clear} {
+    set m8_offset [expr {fmod($::plan::south_row + $offset - 1.08, $strap_pitch)}]
+  }
+}
+if {$m8_offset eq ""} {
+  utl::error FLW 822 "no M8 strap position clears the pipes' M6 pins"
+}
+
+# rails, M5 straps in the spine and strips, and the M8 and M9 mesh. M9 straps follow the
+# bumps: VDD centred at 5 + 10 i um and VSS at 10 + 10 i um.
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# one M5 pair crosses the island, beside the clock's path up the channel
+set island_pair [expr {([::plan::channel_low 1] + [::plan::channel_high 1]) / 2.0 - 1.5}]
+set m5_offset [expr {fmod($island_pair, $strap_pitch)}]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $m5_offset
+add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing [expr {$strap_pitch / 2.0 - $strap_width}] \
+  -pitch $strap_pitch -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing [expr {5.0 - $strap_width}] \
+  -pitch 10.0 -offset [expr {5.0 - $strap_width / 2.0}]
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+
+# two by two cuts, so the stacks take few of the spine's M6 tracks
+add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -max_columns 2
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# pipes, joined from M9 to their M6 pins
+define_pdn_grid -macro -cells nsh_pipe -name pipes -voltage_domains CORE \
+  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_connect -grid pipes -layers {M6 M9} -cut_pitch {0.34 0.114}

@@ -1,0 +1,94 @@
+# Placed top at the slow corner with wires estimated from placement: size, the worst
+# paths by interface, and the crossing nets over the pipe rows.
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage [file rootname [file tail $::env(LAYOUT_DB)]]
+load_design $stage.odb $stage.sdc
+source [file join [file dirname [info script]] geometry.tcl]
+estimate_parasitics -placement
+
+set report [open $::env(PLACED_REPORT) w]
+set block [ord::get_db_block]
+
+# size
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![string match TAPCELL* [$master getName]]} {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+puts $report [format "cells %d (taps aside), cell area %.0f um2, pipes %.0f um2, core %.0f um2" \
+  $cells $cell_area $macro_area $core_area]
+puts $report [format "utilisation %.1f%% of the core with the pipes, %.1f%% of the core beside them" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+
+# The flow's constraints time scan_en and scan_mode against core_clk, which sign-off
+# does in no mode (0 in func, 10 ns in shift); both figures are given.
+puts $report "\nall paths as the flow's constraints give them"
+close $report
+report_wns -digits 1 >> $::env(PLACED_REPORT)
+report_tns -digits 1 >> $::env(PLACED_REPORT)
+set_false_path -setup -from [get_ports {scan_en scan_mode}]
+set report [open $::env(PLACED_REPORT) a]
+puts $report "\nwithout the setup of paths from scan_en and scan_mode"
+close $report
+report_wns -digits 1 >> $::env(PLACED_REPORT)
+report_tns -digits 1 >> $::env(PLACED_REPORT)
+report_worst_slack -min -digits 1 >> $::env(PLACED_REPORT)
+
+# worst path of each interface
+set report [open $::env(PLACED_REPORT) a]
+puts $report "\nworst setup path by interface"
+close $report
+foreach {label option objects} [list \
+  "lane inputs" -from [get_ports {hdr*_valid hdr*_first hdr*_last hdr*_tag* hdr*_data*}] \
+  "ready outputs" -to [get_ports hdr*_ready] \
+  "result outputs" -to [get_ports res*] \
+  "bus inputs" -from [get_ports pb_in*] \
+  "bus outputs" -to [get_ports pb_out*] \
+  "scan inputs" -from [get_ports scan_in*] \
+  "scan outputs" -to [get_ports scan_out*] \
+  "into the pipes" -to [get_pins -of_objects [get_cells u_pipe*] -filter "direction == input"] \
+  "out of the pipes" -through [get_pins -of_objects [get_cells u_pipe*] -filter "direction == output"]] {
+  set report [open $::env(PLACED_REPORT) a]
+  puts $report "-- $label"
+  close $report
+  report_checks $option $objects -path_delay max -format end -digits 1 >> $::env(PLACED_REPORT)
+}
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
+  -digits 1 >> $::env(PLACED_REPORT)
+
+# crossings: wire length and transition at the far end
+set report [open $::env(PLACED_REPORT) a]
+set longest 0.0
+set worst_slew 0.0
+set count 0
+foreach net [$block getNets] {
+  if {![string match cross_*_wire* [$net getName]]} {
+    continue
+  }
+  incr count
+  set low 1e9
+  set high -1e9
+  foreach iterm [$net getITerms] {
+    set y [ord::dbu_to_microns [lindex [[$iterm getInst] getLocation] 1]]
+    set low [expr {min($low, $y)}]
+    set high [expr {max($high, $y)}]
+    if {[$iterm isInputSignal]} {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+    }
+  }
+  set longest [expr {max($longest, $high - $low)}]
+}
+puts $report [format "\ncrossings %d, longest span %.1f um, worst transition at a far end %.1f ps" \
+  $count $longest $worst_slew]
+close $report
