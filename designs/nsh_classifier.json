@@ -44,12 +44,12 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 8,
+    "seconds": 10,
     "plusargs": [
       "+test=latency",
       "+test=workload",
       "+test=config",
-      "+test=config +seed=2",
+      "+test=tlv_chains",
       "+test=malformed",
       "+test=tlv132",
       "+test=core_reset",

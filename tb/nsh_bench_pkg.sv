@@ -15,6 +15,8 @@ package nsh_bench_pkg;
   localparam int BUF_RESET_CYCLES = 8;
   localparam int READY_TIMEOUT = 64;
   localparam int TLV132_CASES = 14;
+  localparam int CHAIN_ROUNDS = 12;
+  localparam int CHAIN_PACKETS = 120;
 
   // reset phases, as seen at the clock edges
   typedef enum int {PHASE_RUN, PHASE_FALL, PHASE_HELD, PHASE_RISE} phase_e;
@@ -1328,11 +1330,11 @@ package nsh_bench_pkg;
         config_step(n++);
       end
 
-      // match rows, each read as two halves, the first read right behind its write
+      // match rows of every key byte, each read as two halves, the first read right behind its write
       for (int i = 0; i < 24; i++) begin
         int k;
         int row;
-        k = random_range(0, KEY_BYTES - 1);
+        k = (i < KEY_BYTES) ? i : random_range(0, KEY_BYTES - 1);
         row = 256 * k + int'(plan.values[k][random_range(0, plan.values[k].size() - 1)]);
         tracked_write(T_MATCH, row, random128());
         config_read(i % PIPES, T_MATCH, row, 1'b0);
@@ -1511,6 +1513,62 @@ package nsh_bench_pkg;
       p.any_rule(100);
       program_tables(p);
       send_directed(2);
+    endtask
+
+    // random tlv chains, each packet with a rule for its exact key, and every packet through every pipe
+    task test_tlv_chains();
+      watchdog_cycles = 40000;
+      bring_up();
+      for (int round = 0; round < CHAIN_ROUNDS; round++) begin
+        plan_c p;
+        nsh_tables t;
+        packet_c batch [$];
+        int order [$];
+        bit seen [bit [KEY_BITS-1:0]];
+        p = new();
+        chain_tables(p);
+        p.scatter_decoys(4);
+        // rows only for the key bytes that packets give
+        for (int k = 0; k < KEY_BYTES; k++) begin
+          p.values[k].delete();
+        end
+        t = shadow_of(p);
+        for (int r = 0; r < RULES; r++) begin
+          order.push_back(r);
+        end
+        shuffle(order);
+        for (int i = 0; i < CHAIN_PACKETS; i++) begin
+          packet_c x;
+          bit [KEY_BITS-1:0] key;
+          x = chain_packet(p);
+          key = t.key(x.header(), x.flits);
+          if (!seen.exists(key)) begin
+            seen[key] = 1'b1;
+            p.exact_rule(order[seen.size() - 1], key);
+          end
+          batch.push_back(x);
+        end
+        program_tables(p);
+
+        // two copies on each lane, since a lane's packets alternate between two pipes
+        foreach (batch[i]) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            repeat (2) begin
+              packet_c x;
+              x = new(batch[i].flits);
+              x.bytes = batch[i].bytes;
+              x.label = $sformatf("round %0d, %s", round, batch[i].label);
+              if (chance(10)) begin
+                for (int f = 1; f < x.flits; f++) begin
+                  x.gaps[f] = random_range(0, 2);
+                end
+              end
+              void'(send(x, lane));
+            end
+          end
+        end
+        wait_idle(4'b1111);
+      end
     endtask
 
     // core reset in mid-traffic with write tokens in flight, then every pipe's tables
@@ -1804,6 +1862,7 @@ package nsh_bench_pkg;
         "config": test_config();
         "malformed": test_malformed();
         "tlv132": test_tlv132();
+        "tlv_chains": test_tlv_chains();
         "core_reset": test_core_reset();
         "buf_reset": test_buf_reset();
         "both_reset": test_both_reset();

@@ -48,6 +48,18 @@ package nsh_stimulus_pkg;
     return {random64(), random64()};
   endfunction
 
+  // the simulator's own shuffle would differ between simulators for one seed
+  function automatic void shuffle(ref int list [$]);
+    for (int i = list.size() - 1; i > 0; i--) begin
+      int j;
+      int x;
+      j = random_range(0, i);
+      x = list[i];
+      list[i] = list[j];
+      list[j] = x;
+    end
+  endfunction
+
   function automatic bit [511:0] random512();
     bit [511:0] x;
     for (int i = 0; i < 8; i++) begin
@@ -447,6 +459,212 @@ package nsh_stimulus_pkg;
 
     for (int f = 1; f < flits; f++) begin
       p.gaps[f] = random_range(0, shape.gap_max);
+    end
+    return p;
+  endfunction
+
+  // tlv chains: every pair valid, each read by one extractor at an offset inside its tlv
+  function automatic bit is_pair(plan_c plan, bit [23:0] id);
+    for (int j = 0; j < PAIRS; j++) begin
+      if (plan.pair[j][24] && plan.pair[j][23:0] == id) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void chain_tables(plan_c plan);
+    int order [$];
+    for (int j = 0; j < PAIRS; j++) begin
+      bit [23:0] id;
+      do begin
+        id = 24'(random32());
+        if (j > 0 && chance(25)) begin
+          id[23:8] = plan.pair[j-1][23:8];
+        end
+      end while (is_pair(plan, id));
+      plan.pair[j] = {1'b1, id};
+      order.push_back(j);
+    end
+    shuffle(order);
+    for (int e = 0; e < FIELDS; e++) begin
+      int kind;
+      int offset;
+      kind = random_range(0, 99);
+      if (kind < 40) begin
+        offset = random_range(2, 3);
+      end else if (kind < 65) begin
+        offset = random_range(4, 8);
+      end else if (kind < 80) begin
+        offset = random_range(0, 1);
+      end else begin
+        offset = random_range(9, 130);
+      end
+      plan.extractor[e] = plan_c::extract_entry(1, 1, order[e], offset);
+    end
+  endfunction
+
+  // class and type of no valid pair, often one bit away from one
+  function automatic bit [23:0] stranger(plan_c plan);
+    bit [23:0] id;
+    do begin
+      if (chance(50)) begin
+        id = plan.pair[random_range(0, PAIRS - 1)][23:0] ^ (24'h1 << random_range(0, 23));
+      end else begin
+        id = {random_letter(), random_letter(), random_letter()};
+      end
+    end while (is_pair(plan, id));
+    return id;
+  endfunction
+
+  function automatic void put_forged(packet_c p, plan_c plan, int word);
+    bit [23:0] id;
+    id = plan.pair[random_range(0, PAIRS - 1)][23:0];
+    void'(p.put_tlv(4 * word, id[23:8], id[7:0], random_range(0, 127), 1'(random32())));
+  endfunction
+
+  // a tlv from word to the next start, with pair headers forged in its body so that a start put in the
+  // wrong place changes the key
+  function automatic void put_chain_tlv(packet_c p, plan_c plan, int word, int next, bit [23:0] id);
+    int words;
+    int tlv_length;
+    words = next - word - 1;
+    tlv_length = (words == 0) ? 0 : random_range(4 * words - 3, (4 * words > 127) ? 127 : 4 * words);
+    void'(p.put_tlv(4 * word, id[23:8], id[7:0], tlv_length, 1'(random32())));
+    for (int w = word + 1; w < next; w++) begin
+      if (chance(70)) begin
+        put_forged(p, plan, w);
+      end
+    end
+  endfunction
+
+  // count free slots strictly between low and high
+  function automatic void pick_slots(int low, int high, int count, ref bit used [FLIT_SLOTS]);
+    for (int i = 0; i < count; i++) begin
+      int s;
+      do begin
+        s = random_range(low + 1, high - 1);
+      end while (used[s]);
+      used[s] = 1'b1;
+    end
+  endfunction
+
+  // starts of one flit, chosen so that a walker by pointer doubling makes its last jump of 2**level starts
+  // from slot s to slot t. entry < 0 leaves the first start free.
+  function automatic void flit_starts(int entry, output int slots [$], output string text);
+    bit used [FLIT_SLOTS];
+    int level;
+    int span;
+    int lead;
+    int trail;
+    int first;
+    int s;
+    int t;
+    slots = {};
+    for (int tries = 0; tries < 50; tries++) begin
+      int low;
+      int leads [$];
+      level = random_range(0, 3);
+      span = 1 << level;
+      low = (entry < 0) ? 0 : entry;
+      if (low + span <= FLIT_SLOTS - 1) begin
+        // the first and last slots of a flit are the walker's edges, so they come more often
+        s = chance(25) ? low : random_range(low, FLIT_SLOTS - 1 - span);
+        trail = random_range(0, (FLIT_SLOTS - 1 - s - span < span - 1) ? FLIT_SLOTS - 1 - s - span : span - 1);
+        t = chance(25) ? FLIT_SLOTS - 1 - trail : random_range(s + span, FLIT_SLOTS - 1 - trail);
+        // starts ahead of s, a multiple of 2 * span
+        for (int count = 0; count <= s - low; count += 2 * span) begin
+          if (entry < 0 || (count == 0) == (s == entry)) begin
+            leads.push_back(count);
+          end
+        end
+        if (leads.size() > 0) begin
+          lead = leads[random_range(0, leads.size() - 1)];
+          first = (entry >= 0) ? entry : (lead == 0) ? s : random_range(0, s - lead);
+          for (int i = 0; i < FLIT_SLOTS; i++) begin
+            used[i] = (i == first || i == s || i == t);
+          end
+          if (lead > 0) begin
+            pick_slots(first, s, lead - 1, used);
+          end
+          pick_slots(s, t, span - 1, used);
+          pick_slots(t, FLIT_SLOTS, trail, used);
+          for (int i = 0; i < FLIT_SLOTS; i++) begin
+            if (used[i]) begin
+              slots.push_back(i);
+            end
+          end
+          text = $sformatf("%0d..%0d by %0d from %0d", s, t, span, first);
+          return;
+        end
+      end
+    end
+    slots.push_back((entry < 0) ? random_range(0, FLIT_SLOTS - 1) : entry);
+    text = $sformatf("%0d alone", slots[0]);
+  endfunction
+
+  // four flits of starts, entering each flit at a random slot, now and then skipping one
+  function automatic packet_c chain_packet(plan_c plan);
+    packet_c p;
+    int length_field;
+    int length;
+    int flit;
+    int starts [$];
+    int slots [$];
+    int places [$];
+    bit [23:0] ids [$];
+    bit [23:0] spi;
+    string text;
+
+    length_field = chance(85) ? 63 : random_range(3, 62);
+    length = 4 * length_field;
+    p = new((length + FLIT_BYTES - 1) / FLIT_BYTES);
+    p.set_length(length_field);
+    p.set_md(2, 4'h0);
+    do begin
+      spi = {random_letter(), random_letter(), random_letter()};
+    end while (spi == CONFIG_SPI);
+    p.set_spi(spi);
+    p.label = "tlv chain";
+
+    flit_starts(2, slots, text);
+    flit = 0;
+    while (flit < HEADER_FLITS) begin
+      int next;
+      p.label = $sformatf("%s, flit %0d %s", p.label, flit, text);
+      foreach (slots[i]) begin
+        starts.push_back(FLIT_SLOTS * flit + slots[i]);
+      end
+      flit_starts(-1, slots, text);
+      next = flit + 1;
+      if (chance(15) && FLIT_SLOTS + slots[0] - starts[$] % FLIT_SLOTS - 1 <= 32 - FLIT_SLOTS) begin
+        next = flit + 2;
+      end
+      flit = next;
+    end
+    starts.push_back(FLIT_SLOTS * flit + slots[0]);
+    while (starts.size() > 1 && 4 * starts[starts.size() - 2] >= length) begin
+      void'(starts.pop_back());
+    end
+
+    // most pairs once, at random places in the chain, so that a lost or false start anywhere shows
+    for (int i = 0; i + 1 < starts.size(); i++) begin
+      ids.push_back(chance(10) ? plan.pair[random_range(0, PAIRS - 1)][23:0] : stranger(plan));
+      places.push_back(i);
+    end
+    shuffle(places);
+    for (int j = 0; j < PAIRS && j < places.size(); j++) begin
+      if (chance(85)) begin
+        ids[places[j]] = plan.pair[j][23:0];
+      end
+    end
+    for (int i = 0; i + 1 < starts.size(); i++) begin
+      put_chain_tlv(p, plan, starts[i], starts[i + 1], ids[i]);
+    end
+    for (int w = starts[$]; 4 * w + 4 <= p.bytes.size(); w++) begin
+      if (chance(25)) begin
+        put_forged(p, plan, w);
+      end
     end
     return p;
   endfunction
