@@ -59,12 +59,12 @@ Each row is a run that decided something. Slack is at ``SS_aged`` for setup and 
    * - top flow 1
      - ``nsh_classifier``
      - placement
-     - see the record
+     - -11.4 without scan_en; -2,494 with it
+     - -27.2 without scan_en
      -
      -
      -
-     -
-     -
+     - 14,638 (top cells)
      - nsh_classifier_placement.rst
 
 Sign-off figures are also in ``runs/signoff.csv``, written by ``signoff run --record``.

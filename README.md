@@ -6,7 +6,7 @@
 
 The pipe after routing: sixteen match SRAMs in face-to-face pairs with the row registers in their channels, the central column with the header logic, and the action SRAM at its foot.
 
-**Status: not signed off.** The pipe has a routed database and GDS; the top level has been placed but not routed. See the table and the open items below.
+**Status: not signed off.** The pipe has a routed database and GDS, and its last whole sign-off run left IR drop and mutants open; the mutants have since passed with a new bench run. The top level has been placed but not routed. See the table and the open items below.
 
 ## Targets and measured results
 
@@ -17,10 +17,11 @@ The pipe after routing: sixteen match SRAMs in face-to-face pairs with the row r
 | pipe setup slack, aged slow corner, OCV | 0 ps | +16.8 ps (estimate: SRAM paths) | whole sign-off run of the pipe, commit 37194d7 |
 | pipe hold slack, aged slow and fast | 0 ps | +12.6 ps | whole sign-off run of the pipe, commit 37194d7 |
 | pipe clock insertion and skew | 250 ps of the 650 ps | 237 ps, skew 31 ps | whole sign-off run of the pipe, commit 37194d7 |
-| top setup slack | 0 ps | not routed; placement only | runs/nsh_classifier_placement.rst |
+| top setup slack at placement, functional paths | within 5% of the period | -11.4 ps (-2,494 ps on the static scan_en chain) | runs/nsh_classifier_placement.rst, commit b776351 |
 | SLVT share | 35% of instances | 14.1% (pipe) | pipe flow report, commit 1ec4178 |
 | pipe cells (synthesized) | 72,000 planned | 28,370 | runs/synthesis_slots.rst |
-| top cells of its own (synthesized) | 64,000 planned | 33,796 | runs/synthesis_slots.rst |
+| top cells of its own (synthesized) | 64,000 planned | 38,050 | runs/nsh_classifier_placement.rst, commit b776351 |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 at both levels | signoff --only mutants, commit 1f22b25 |
 | static IR drop in the pipe | 1.0% | 1.45% (missed; estimate on assumed SRAM power) | whole sign-off run of the pipe, commit 37194d7 |
 | clock-trunk wire on named layers | 95% | not measured yet | |
 
