@@ -38,7 +38,7 @@ listed_step() {
     done
     if grep -q '^[0-9]* passed, [0-9]* failed$' "$log" && ((${#unlisted[@]} == 0)); then
         passed=$((passed + 1))
-        echo "PASS $name ($(tail -n 1 "$log"); failures listed in signoff/pending)"
+        echo "PASS $name ($(grep '^[0-9]* passed, [0-9]* failed$' "$log" | tail -n 1); failures listed in signoff/pending)"
     else
         failed=$((failed + 1))
         failures+=("$name")
