@@ -1,6 +1,16 @@
 set block [ord::get_db_block]
 set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
 
+# the instance that drives a net, or "" for a port or an undriven net
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # a tree buffer whose input reaches the clock port through buffers alone, with no clock gate on the way
 proc ungated {buffer} {
   while {1} {
@@ -11,12 +21,7 @@ proc ungated {buffer} {
     if {[llength [$net getBTerms]] > 0} {
       return 1
     }
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set buffer [$iterm getInst]
-      }
-    }
+    set buffer [driver_of $net]
     if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
       return 0
     }
@@ -26,12 +31,10 @@ proc ungated {buffer} {
 # leaf nets of the ungated register tree: driven by a tree buffer, loaded by register clock pins
 set leaves {}
 foreach net [$block getNets] {
-  set driver ""
+  set driver [driver_of $net]
   set sinks 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
       incr sinks
     }
   }
@@ -42,7 +45,7 @@ foreach net [$block getNets] {
 
 # Each SRAM clock pin gets two buffers of its own, fed from the net of the leaf buffer
 # nearest to it, so that the SRAM is clocked with the registers around it. The pins lie
-# at the far ends of the channels, up to 70 um from any leaf: the first buffer stands
+# at the far ends of the channels, 80 to 85 um from an ungated leaf: the first buffer stands
 # beside the leaf and drives the way out, the second stands at the pin.
 set memory_buffer [lindex $::env(CTS_BUF_LIST) end]
 set buffer_master [[ord::get_db] findMaster $memory_buffer]
