@@ -9,19 +9,27 @@ passed=0
 failed=0
 failures=()
 
+pass() {
+    passed=$((passed + 1))
+    echo "PASS $1"
+}
+
+fail() {
+    failed=$((failed + 1))
+    failures+=("$1")
+    echo "FAIL $2, last lines of $3:"
+    tail -n 25 "$3" | sed 's/^/    /'
+}
+
 step() {
     local name=$1
     shift
     local log="$out/$name.log"
     local start=$SECONDS
     if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
+        pass "$name ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-        tail -n 25 "$log" | sed 's/^/    /'
+        fail "$name" "$name ($((SECONDS - start)) s)" "$log"
     fi
 }
 
@@ -36,14 +44,12 @@ listed_step() {
     for item in $(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' "$log"); do
         grep -q "^$check/$level/$item " signoff/pending || unlisted+=("$item")
     done
-    if grep -q '^[0-9]* passed, [0-9]* failed$' "$log" && ((${#unlisted[@]} == 0)); then
-        passed=$((passed + 1))
-        echo "PASS $name ($(grep '^[0-9]* passed, [0-9]* failed$' "$log" | tail -n 1); failures listed in signoff/pending)"
+    local count
+    count=$(grep '^[0-9]* passed, [0-9]* failed$' "$log" | tail -n 1)
+    if [ -n "$count" ] && ((${#unlisted[@]} == 0)); then
+        pass "$name ($count; failures listed in signoff/pending)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL $name, not listed: ${unlisted[*]:-the check did not finish}; last lines of $log:"
-        tail -n 25 "$log" | sed 's/^/    /'
+        fail "$name" "$name, not listed: ${unlisted[*]:-the check did not finish}" "$log"
     fi
 }
 
