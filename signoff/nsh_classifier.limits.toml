@@ -82,3 +82,7 @@ max = 20
 [[goal]]
 figure = "bench_flits_per_cycle"
 min = 3.8
+
+[[goal]]
+figure = "die_area_um2"
+max = 590000

@@ -34,3 +34,7 @@ name = "TT"
 
 [[corner]]
 name = "FF"
+
+[[goal]]
+figure = "die_area_um2"
+max = 45050
