@@ -72,8 +72,8 @@ module nsh_classifier
   localparam int ENTRY_BITS = FLIT_BITS + TAG_BITS + 2;
 
   logic                              core_reset_n;
-  logic                              lane_reset_n;
-  logic                              result_reset_n;
+  logic [1:0]                        lane_reset_n;
+  logic [1:0]                        result_reset_n;
   logic                              bus_reset_n;
   logic                              bus_port_reset_n;
   logic [PIPES-1:0]                  pipe_reset_n;
@@ -161,16 +161,29 @@ module nsh_classifier
     .rst_n_out (core_reset_n)
   );
 
-  nsh_reset_sync u_lane_reset_sync (
+  // one lane and one result synchroniser for each lane channel: west for lanes 0 and 1, east for 2 and 3
+  nsh_reset_sync u_lane_reset_sync_west (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
-    .rst_n_out (lane_reset_n)
+    .rst_n_out (lane_reset_n[0])
   );
 
-  nsh_reset_sync u_result_reset_sync (
+  nsh_reset_sync u_lane_reset_sync_east (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
-    .rst_n_out (result_reset_n)
+    .rst_n_out (lane_reset_n[1])
+  );
+
+  nsh_reset_sync u_result_reset_sync_west (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (result_reset_n[0])
+  );
+
+  nsh_reset_sync u_result_reset_sync_east (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (result_reset_n[1])
   );
 
   nsh_reset_sync u_bus_reset_sync (
@@ -211,7 +224,7 @@ module nsh_classifier
   ) u_port0 (
     .clk           (core_clk),
     .scan_en       (scan_en),
-    .sync_reset_n  (lane_reset_n),
+    .sync_reset_n  (lane_reset_n[0]),
     .reset_n       (port_reset_n),
     .release_lane  (lanes_released),
     .room          (room[0]),
@@ -236,7 +249,7 @@ module nsh_classifier
   ) u_port1 (
     .clk           (core_clk),
     .scan_en       (scan_en),
-    .sync_reset_n  (lane_reset_n),
+    .sync_reset_n  (lane_reset_n[0]),
     .reset_n       (port_reset_n),
     .release_lane  (lanes_released),
     .room          (room[1]),
@@ -261,7 +274,7 @@ module nsh_classifier
   ) u_port2 (
     .clk           (core_clk),
     .scan_en       (scan_en),
-    .sync_reset_n  (lane_reset_n),
+    .sync_reset_n  (lane_reset_n[1]),
     .reset_n       (port_reset_n),
     .release_lane  (lanes_released),
     .room          (room[2]),
@@ -286,7 +299,7 @@ module nsh_classifier
   ) u_port3 (
     .clk           (core_clk),
     .scan_en       (scan_en),
-    .sync_reset_n  (lane_reset_n),
+    .sync_reset_n  (lane_reset_n[1]),
     .reset_n       (port_reset_n),
     .release_lane  (lanes_released),
     .room          (room[3]),
@@ -958,25 +971,25 @@ module nsh_classifier
   );
 
   // result ports; the synchroniser clears the valid on the second edge of a reset
-  assign res0_valid = merge_valid[0] & result_reset_n;
+  assign res0_valid = merge_valid[0] & result_reset_n[0];
   assign res0_hit = merge_hit[0];
   assign res0_rule = merge_rule[0];
   assign res0_action = merge_action[0];
   assign res0_tag = merge_tag[0];
 
-  assign res1_valid = merge_valid[1] & result_reset_n;
+  assign res1_valid = merge_valid[1] & result_reset_n[0];
   assign res1_hit = merge_hit[1];
   assign res1_rule = merge_rule[1];
   assign res1_action = merge_action[1];
   assign res1_tag = merge_tag[1];
 
-  assign res2_valid = merge_valid[2] & result_reset_n;
+  assign res2_valid = merge_valid[2] & result_reset_n[1];
   assign res2_hit = merge_hit[2];
   assign res2_rule = merge_rule[2];
   assign res2_action = merge_action[2];
   assign res2_tag = merge_tag[2];
 
-  assign res3_valid = merge_valid[3] & result_reset_n;
+  assign res3_valid = merge_valid[3] & result_reset_n[1];
   assign res3_hit = merge_hit[3];
   assign res3_rule = merge_rule[3];
   assign res3_action = merge_action[3];
