@@ -370,21 +370,23 @@ if {$level eq "nsh_classifier"} {
       format %.3f [expr {$x1 - $x0}]
     }]
     set width_ok [expr {[llength $widths] == 6}]
-    foreach width $widths {
-      if {abs($width - [target channel]) > [target channel_tolerance]} {
+    foreach channel $channels width $widths {
+      set target [lindex [target channels] [lindex $channel 1]]
+      if {abs($width - $target) > [target channel_tolerance]} {
         set width_ok 0
       }
     }
 
-    # The island is the middle channel of the south row at mid-height, and holds clock
-    # cells only. A cell counts as in it when its row starts in the island's height.
+    # The lane channels hold cells. The clock channel holds none, apart from clock cells in
+    # the island at mid-height of its south half; a cell counts as in the island when its
+    # row starts in the island's height.
     set intruders {}
     set island_cells 0
     foreach inst $cells {
       set box [box_um [$inst getBBox]]
       foreach channel $channels {
         lassign $channel row k zone
-        if {![overlaps $box $zone]} {
+        if {$k != 1 || ![overlaps $box $zone]} {
           continue
         }
         lassign $zone zx0 zy0 zx1 zy1
@@ -410,8 +412,8 @@ if {$level eq "nsh_classifier"} {
       }
     }
     result [expr {$width_ok && [llength $intruders] == 0}] channels [format \
-      "widths %s um (target %.1f), %d cells in the island, %d other cells in channels%s" \
-      $widths [target channel] $island_cells [llength $intruders] \
+      "widths %s um (targets %s), %d cells in the island, %d other cells in the clock channel%s" \
+      $widths [target channels] $island_cells [llength $intruders] \
       [expr {[llength $intruders] ? ", first [lrange $intruders 0 4]" : ""}]]
   }
 }
@@ -504,27 +506,35 @@ if {$level eq "nsh_pipe"} {
       [expr {[llength $ungrouped] ? " ([lrange $ungrouped 0 5])" : ""}]]
   }
 
-  # lanes enter under the two central pipe columns of the south row
+  # each lane enters at the foot of its channel: lanes 0 and 1 east of the first column,
+  # lanes 2 and 3 east of the third
   item lane_pins {
-    set low [um [[[lindex $south_row 1] getBBox] xMin]]
-    set high [um [[[lindex $south_row 2] getBBox] xMax]]
     set outside {}
     set count 0
+    set feet {}
+    foreach column {0 2} {
+      set centre [expr {([um [[[lindex $south_row $column] getBBox] xMax]] \
+        + [um [[[lindex $south_row [expr {$column + 1}]] getBBox] xMin]]) / 2.0}]
+      lappend feet [expr {$centre - [target foot_width] / 2.0}] [expr {$centre + [target foot_width] / 2.0}]
+    }
     foreach bterm $signal_ports {
-      if {![string match hdr* [$bterm getName]]} {
+      if {![regexp {^hdr([0-3])_} [$bterm getName] -> lane]} {
         continue
       }
       incr count
+      set low [lindex $feet [expr {$lane < 2 ? 0 : 2}]]
+      set high [lindex $feet [expr {$lane < 2 ? 1 : 3}]]
       foreach shape [pin_edge $bterm] {
         lassign $shape edge layer x0 x1
-        if {$x0 < $low || $x1 > $high} {
+        if {$edge ne "south" || $x0 < $low || $x1 > $high} {
           lappend outside [$bterm getName]
         }
       }
     }
     result [expr {$count > 0 && [llength $outside] == 0}] lane_pins [format \
-      "%d lane ports, %d outside the central columns (%.2f to %.2f um)%s" \
-      $count [llength $outside] $low $high [expr {[llength $outside] ? ": [lrange $outside 0 5]" : ""}]]
+      "%d lane ports, %d outside their channel's foot (%s um)%s" \
+      $count [llength $outside] [join [lmap x $feet {format %.2f $x}] " "] \
+      [expr {[llength $outside] ? ": [lrange $outside 0 5]" : ""}]]
   }
 }
 

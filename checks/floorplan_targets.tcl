@@ -21,15 +21,16 @@ dict set floorplan_targets nsh_classifier row_density 0.55      ;# this check's 
 dict set floorplan_targets nsh_classifier pipes 8               ;# Floorplan: two rows of four pipes
 dict set floorplan_targets nsh_classifier south_orientation R0  ;# Floorplan: south pipe row
 dict set floorplan_targets nsh_classifier north_orientation MX  ;# Floorplan: north pipe row
-dict set floorplan_targets nsh_classifier channel 8.0           ;# Floorplan: three 8 um channels a row
+dict set floorplan_targets nsh_classifier channels {48.0 8.0 48.0} ;# Floorplan: lane channel, clock channel, lane channel
 dict set floorplan_targets nsh_classifier channel_tolerance 0.2
-dict set floorplan_targets nsh_classifier island_height 10.8    ;# Floorplan: island at mid-height of the central south channel (height as floorplanned)
+dict set floorplan_targets nsh_classifier island_height 10.8    ;# Floorplan: island at mid-height of the clock channel's south half (height as floorplanned)
+dict set floorplan_targets nsh_classifier foot_width 64.0       ;# Floorplan: lane pins in a 64 um foot centred on their channel
 dict set floorplan_targets nsh_classifier max_routing_layer M7  ;# Floorplan: signals on M1 to M7
 dict set floorplan_targets nsh_classifier scan_chains 88        ;# Test, with TOP_SCAN_CHAINS of the package
 dict set floorplan_targets nsh_classifier chain_flops 1000      ;# Test: at most about 1,000 flops a chain
 
-# Top ports by edge: Floorplan (lanes south under the two central pipe columns, results
-# north), Clocks (clocks enter at the centre of the south edge), and the bus entering west
+# Top ports by edge: Floorplan (lanes south at their channel's foot, results north at its
+# head), Clocks (clocks enter at the centre of the south edge), and the bus entering west
 # and leaving east. Scan inputs enter west with the bus and scan outputs leave east.
 dict set floorplan_targets nsh_classifier pin_edges {
   south {hdr* core_clk buf_clk core_rst_n buf_rst_n}

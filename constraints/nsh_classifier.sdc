@@ -37,7 +37,10 @@ set_max_transition 100 [current_design]
 set_max_transition -clock_path 50 [all_clocks]
 
 # port environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# the script that writes the timing views sets block_views, because the timing model would count the clock port's driver into every arc
+if {![info exists ::block_views] || !$::block_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # budgets as shares of the period

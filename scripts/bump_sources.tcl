@@ -1,7 +1,7 @@
 # writes the top's bump feed points for sign-off's IR-drop analysis
 # usage: tclsh scripts/bump_sources.tcl > signoff/nsh_classifier.bumps.toml
 
-set die_width 1100.16
+set die_width 1183.68
 set die_height 486.0
 set pitch 50.0
 set pad 16.0

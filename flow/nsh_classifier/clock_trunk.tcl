@@ -1,15 +1,15 @@
 source [file join [file dirname [info script]] geometry.tcl]
 
 set block [ord::get_db_block]
-set island_x [expr {([::plan::channel_low 1] + [::plan::channel_high 1]) / 2.0}]
+set island_x [::plan::channel_centre 1]
 set island_y [expr {($::plan::island_low + $::plan::island_high) / 2.0}]
 set mouth_y [expr {$::plan::spine_low + 1.0}]
 set trunk_buffer BUFx16f_ASAP7_75t_L
 
-# Each clock climbs the central south channel from its pin: a buffer in the island at
-# mid-height and one at the channel's mouth in the spine keep every segment near 90 um.
-# They go in after the tree, ahead of its root, so the tree builder balances through the
-# clock gates unhindered; both add the same delay to every sink.
+# Each clock climbs the clock channel from its pin: a buffer in the island at mid-height
+# and one at the channel's mouth in the spine keep every segment near 90 um. They go in
+# ahead of the tree, whose root is then the mouth: built from the pin, the tree had put its
+# first branches beside the pin and climbed the channel again from there.
 # the island, kept free during placement, is opened for the trunk
 set island_box [::plan::island_inner_box]
 foreach blockage [$block getBlockages] {
@@ -25,7 +25,6 @@ foreach clock {core_clk buf_clk} {
   set loads [lmap iterm [$net getITerms] {
     sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }]
-  set roots [lmap iterm [$net getITerms] { $iterm getInst }]
   insert_buffer -buffer_cell $trunk_buffer -net [sta::find_net [$net getName]] -load_pins $loads \
     -location [list $island_x $island_y] -buffer_name ${clock}_island -net_name ${clock}_channel
   set island [[lindex [$net getITerms] 0] getInst]
@@ -41,12 +40,7 @@ foreach clock {core_clk buf_clk} {
     $object setDoNotTouch 1
   }
   lappend trunk $island $mouth
-
-  # The tree builder put its root beside the clock pin, which is now below the island:
-  # the root moves up beside the mouth, saving the climb down the channel and back.
-  foreach root $roots {
-    $root setLocation [ord::microns_to_dbu $island_x] [ord::microns_to_dbu [expr {$mouth_y + 2.0}]]
-  }
+  set ::clock_mouth($clock) $mouth
 }
 detailed_placement
 foreach inst $trunk {

@@ -24,9 +24,9 @@ export ADDITIONAL_LEFS += $(PIPE_VIEW_DIR)/nsh_pipe.lef
 export ADDITIONAL_GDS = $(PIPE_GDS)
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/parasitics.tcl
 
-# floorplan: two rows of four pipes around a 124 um spine
-export DIE_AREA = 0 0 1100.16 486.0
-export CORE_AREA = 0 1.08 1100.16 484.92
+# floorplan: two rows of four pipes around a 124 um spine, with two lane channels and the clock channel
+export DIE_AREA = 0 0 1183.68 486.0
+export CORE_AREA = 0 1.08 1183.68 484.92
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2.0
@@ -45,7 +45,9 @@ export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 export SETUP_SLACK_MARGIN ?= 0
 export HOLD_SLACK_MARGIN ?= 20
 
-# clock tree: the stock tree, then the trunk up the channel through the island, then repair
+# clock tree: the stock tree for the top's registers, the trunk up the channel through the island,
+# the pipes' own trunk, then repair
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L

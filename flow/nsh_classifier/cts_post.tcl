@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] clock_trunk.tcl]
+source [file join [file dirname [info script]] pipe_trunk.tcl]
 
 # Port budgets follow the built tree, so the constraints are read again before repair.
 set ::clock_tree_built 1

@@ -53,7 +53,7 @@ foreach name $pipes index {0 1 2 3 4 5 6 7} {
   [$block findInst $name] setPlacementStatus LOCKED
 }
 
-# channels carry no cells, except the clock-buffer island at mid-height of the central south channel
+# the clock channel carries no cells, except the clock-buffer island at mid-height of its south half
 cut_rows -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
 set north_top [expr {$::plan::north_row + $::plan::pipe_height}]
 set removed 0
@@ -62,10 +62,8 @@ foreach row [$block getRows] {
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [$box yMin]]
   set channel -1
-  foreach k {0 1 2} {
-    if {$x > [::plan::channel_low $k] && $x < [::plan::channel_high $k]} {
-      set channel $k
-    }
+  if {$x > [::plan::channel_low 1] && $x < [::plan::channel_high 1]} {
+    set channel 1
   }
   set beside_pipes [expr {($y >= $::plan::south_row && $y < $::plan::spine_low) || ($y >= $::plan::north_row && $y < $north_top)}]
   set in_island [expr {$channel == 1 && $y >= $::plan::island_low && $y < $::plan::island_high}]
@@ -74,9 +72,9 @@ foreach row [$block getRows] {
     incr removed
   }
 }
-utl::info FLW 814 "removed $removed channel rows outside the island"
+utl::info FLW 814 "removed $removed clock channel rows outside the island"
 
-# Lane ports in the south strip, with the gates that feed their registers and the ready
+# Lane ports at their channel's foot, with the gates that feed their registers and the ready
 # outputs within a few levels, since synthesis gives those gates no module in their names.
 proc fanin_cone {seeds members depth} {
   set frontier $seeds
@@ -107,67 +105,110 @@ proc fanin_cone {seeds members depth} {
   return $members
 }
 
-set members [dict create]
-set seeds {}
-foreach prefix {u_port0 u_port1 u_port2 u_port3 u_lane_reset_sync} {
-  foreach inst [insts_under $prefix] {
-    dict set members $inst 1
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
-        lappend seeds $iterm
-      }
-    }
-  }
-}
-foreach port [get_ports hdr*_ready] {
-  set bterm [$block findBTerm [get_name $port]]
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend seeds $iterm
-    }
-  }
-}
-set members [fanin_cone $seeds $members 8]
-
-# a gate that also feeds logic outside the cone stays with that logic in the spine
-set dropped 1
-while {$dropped} {
-  set dropped 0
-  foreach inst [dict keys $members] {
-    if {[[$inst getMaster] isSequential]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+# a gate that also feeds logic outside the cone stays with that logic
+proc prune_cone {members} {
+  set dropped 1
+  while {$dropped} {
+    set dropped 0
+    foreach inst [dict keys $members] {
+      if {[[$inst getMaster] isSequential]} {
         continue
       }
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
-          dict unset members $inst
-          set dropped 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
+            dict unset members $inst
+            set dropped 1
+            break
+          }
+        }
+        if {![dict exists $members $inst]} {
           break
         }
       }
-      if {![dict exists $members $inst]} {
-        break
+    }
+  }
+  return $members
+}
+
+set foot_height 40.0
+set taken [dict create]
+foreach channel {0 2} lanes {{0 1} {2 3}} side {west east} {
+  set members [dict create]
+  set seeds {}
+  foreach inst [insts_under u_lane_reset_sync_$side] {
+    dict set members $inst 1
+  }
+  foreach lane $lanes {
+    foreach inst [insts_under u_port$lane] {
+      dict set members $inst 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+          lappend seeds $iterm
+        }
+      }
+    }
+    foreach port [get_ports hdr${lane}_ready] {
+      set bterm [$block findBTerm [get_name $port]]
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend seeds $iterm
+        }
       }
     }
   }
+  set members [prune_cone [fanin_cone $seeds $members 8]]
+  set members [dict filter $members script {inst value} {expr {![dict exists $taken $inst]}}]
+  foreach inst [dict keys $members] {
+    dict set taken $inst 1
+  }
+  set centre [::plan::channel_centre $channel]
+  add_region lane_foot$channel [list [expr {$centre - $::plan::foot_width / 2.0}] 0 \
+    [expr {$centre + $::plan::foot_width / 2.0}] [expr {$::plan::south_row + $foot_height}]] [dict keys $members]
 }
-add_region lane_ports [list 0 0 $::plan::die_width $::plan::south_row] [dict keys $members]
 
-# Bus stages 15% of the die in from each edge, moved 10 um east, since the output side
-# also carries the flop's clock-to-output. The first stage's clock gate takes its enable
-# straight from pb_in_valid and is clocked 200 ps ahead of the stage's flops, so the
-# stages sit nearer the edges than the thirds of the bus would put them.
+# Bus stages at 17% and 83% of the die, from the segments' budgets, clear of the lane
+# channels' heads and feet.
 set stage_width 30.0
-foreach name {u_bus_west u_bus_east} quarter {0.15 0.85} {
-  set x [expr {$::plan::die_width * $quarter + 10.0}]
+foreach name {u_bus_west u_bus_east} fraction {0.17 0.83} {
+  set x [expr {$::plan::die_width * $fraction}]
   set box [list [expr {$x - $stage_width / 2.0}] $::plan::spine_low [expr {$x + $stage_width / 2.0}] $::plan::spine_high]
   add_region $name $box [insts_under $name]
 }
 
-# result registers under the result pins at the spine's north edge, where their crossings start
-set result_width 140.0
-add_region results [list [expr {$::plan::centre - $result_width / 2.0}] [expr {$::plan::spine_high - 12.0}] \
-  [expr {$::plan::centre + $result_width / 2.0}] $::plan::spine_high] [insts_under u_merge]
+# result merge registers and the result synchroniser under their lanes' channel head
+set result_width 60.0
+foreach channel {0 2} lanes {{0 1} {2 3}} side {west east} {
+  set registers [insts_under u_result_reset_sync_$side]
+  foreach lane $lanes {
+    foreach port [get_ports res${lane}_*] {
+      # the flops have an inverted output, so an inverter may stand between flop and pin
+      set net [[$block findBTerm [get_name $port]] getNet]
+      for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq ""} {
+          break
+        }
+        lappend registers $driver
+        if {[[$driver getMaster] isSequential]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  if {[llength $registers] == 0} {
+    utl::error FLW 815 "no register drives the result ports of lanes $lanes"
+  }
+  set centre [::plan::channel_centre $channel]
+  add_region results$channel [list [expr {$centre - $result_width / 2.0}] [expr {$::plan::spine_high - 12.0}] \
+    [expr {$centre + $result_width / 2.0}] $::plan::spine_high] [lsort -unique $registers]
+}

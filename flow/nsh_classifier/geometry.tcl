@@ -19,10 +19,20 @@ namespace eval ::plan {
   variable pipe_width [ord::dbu_to_microns [$master getWidth]]
   variable pipe_height [ord::dbu_to_microns [$master getHeight]]
 
-  # channels of at least 8 um, so that the pitch of the columns is a whole number of grid steps
-  variable pitch [expr {$grid * ceil(($pipe_width + 8.0) / $grid - 1e-6)}]
-  variable channel [expr {$pitch - $pipe_width}]
-  variable row_width [expr {4 * $pipe_width + 3 * $channel}]
+  # Channel 0 carries lanes and results 0 and 1, channel 2 those of lanes 2 and 3, and
+  # channel 1 between them is the clock channel. Each column pitch is a whole number of grid steps.
+  variable lane_channel_min 48.0
+  variable clock_channel_min 8.0
+  variable foot_width 64.0
+  proc step_up {length} {
+    variable grid
+    return [expr {$grid * ceil($length / $grid - 1e-6)}]
+  }
+  variable pitches [list [step_up [expr {$pipe_width + $lane_channel_min}]] \
+    [step_up [expr {$pipe_width + $clock_channel_min}]] [step_up [expr {$pipe_width + $lane_channel_min}]]]
+  variable channel [expr {[lindex $pitches 1] - $pipe_width}]
+  variable lane_channel [expr {[lindex $pitches 0] - $pipe_width}]
+  variable row_width [expr {4 * $pipe_width + 2 * $lane_channel + $channel}]
   variable first_column [expr {$grid * round(($die_width - $row_width) / 2.0 / $grid)}]
   variable south_row $south_strip
   variable north_row [expr {$die_height - $north_strip - $pipe_height}]
@@ -31,8 +41,12 @@ namespace eval ::plan {
 
   proc column_x {column} {
     variable first_column
-    variable pitch
-    return [expr {$first_column + $column * $pitch}]
+    variable pitches
+    set x $first_column
+    for {set k 0} {$k < $column} {incr k} {
+      set x [expr {$x + [lindex $pitches $k]}]
+    }
+    return $x
   }
 
   # channel k lies east of column k
@@ -42,8 +56,16 @@ namespace eval ::plan {
   }
 
   proc channel_high {k} {
-    variable channel
-    return [expr {[channel_low $k] + $channel}]
+    return [column_x [expr {$k + 1}]]
+  }
+
+  proc channel_centre {k} {
+    return [expr {([channel_low $k] + [channel_high $k]) / 2.0}]
+  }
+
+  # lanes 0 and 1 use channel 0, lanes 2 and 3 channel 2
+  proc lane_channel_of {lane} {
+    return [expr {$lane < 2 ? 0 : 2}]
   }
 
   variable island_low [expr {$south_row + $pipe_height / 2.0 - $island_height / 2.0}]
@@ -71,7 +93,8 @@ namespace eval ::plan {
     return [list $left [ord::microns_to_dbu $island_low] $right [ord::microns_to_dbu $island_high]]
   }
 
-  if {$first_column < 0 || $first_column + $row_width > $die_width || $channel > 12.0 || $spine_high - $spine_low < 120.0} {
+  if {$first_column < 0 || $first_column + $row_width > $die_width || $channel > 12.0 || $spine_high - $spine_low < 120.0
+    || $lane_channel < $lane_channel_min} {
     utl::error FLW 802 [format "pipes of %.3f x %.3f um leave no room in a die of %.3f x %.3f um" \
       $pipe_width $pipe_height $die_width $die_height]
   }

@@ -1,9 +1,9 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# long vertical wires at the top are the M7 crossings over the pipes, so vertical
-# wire is taken at M7's values; otherwise repair would buffer them over the pipes
-set_wire_rc -signal -h_resistance 3.23151E-02 -h_capacitance 1.73323E-01 \
-  -v_resistance 1.25311E-02 -v_capacitance 1.47030E-01
+# Long wires run up the lane channels on M5 and M7 and along the spine on M4 and M6, so
+# repair buffers them for the mean of each pair rather than the platform's lower layers.
+set_wire_rc -signal -h_resistance 1.60851E-02 -h_capacitance 1.82790E-01 \
+  -v_resistance 1.59158E-02 -v_capacitance 1.59312E-01
 
 # clock trunks run on M6 and M7
 set_wire_rc -clock -h_resistance 1.18619E-02 -h_capacitance 1.76146E-01 \

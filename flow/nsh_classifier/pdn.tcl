@@ -70,7 +70,7 @@ if {$m8_offset eq ""} {
   utl::error FLW 822 "no M8 strap position clears the pipes' M6 pins"
 }
 
-# rails, M5 straps in the spine and strips, and the M8 and M9 mesh. The M9 straps lie under
+# rails, M5 straps in the spine, channels and strips, and the M8 and M9 mesh. The M9 straps lie under
 # the bumps: VSS centred at 4.2 + 10 i um and VDD at 9.2 + 10 i um.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -88,13 +88,13 @@ add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing [expr {5.0 - $st
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
-# two by two cuts, so the stacks take few of the spine's M6 tracks
-add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -max_columns 2
+# Two by two cuts, so the stacks take few of the spine's M6 tracks. The cut pitch keeps
+# the V6 cuts 45 nm apart, as the deck wants; the default array puts them at 34 nm.
+add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -max_columns 2 -cut_pitch {0.34 0.114}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # pipes, joined from M9 to their M6 pins
 define_pdn_grid -macro -cells nsh_pipe -name pipes -voltage_domains CORE \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-# Narrow stacks: full-width ones under each M9 strap would close a third of the M7 tracks
-# over the pipes, which the lane and result crossings need.
-add_pdn_connect -grid pipes -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
+# no signal runs over a pipe, so the stacks take the M9 straps' full width
+add_pdn_connect -grid pipes -layers {M6 M9} -cut_pitch {0.34 0.114}

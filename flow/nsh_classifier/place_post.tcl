@@ -13,9 +13,8 @@ foreach region [$block getRegions] {
 # The island's rows are kept for the clock trunk, which goes in after the tree.
 odb::dbBlockage_create $block {*}[::plan::island_inner_box]
 
-# Buffers from the timing-driven global placement can stand on either side of a pipe
-# row and would make a net cross it several times; the crossings are laid out on the
-# bare nets, and repair buffers each side again afterwards.
+# Buffers from the timing-driven global placement were sized before the scan chains and
+# port buffers; repair buffers the nets again afterwards.
 remove_buffers
 
 source [file join [file dirname [info script]] scan_chains.tcl]
@@ -23,4 +22,4 @@ source [file join [file dirname [info script]] scan_chains.tcl]
 # the chains were joined in the database, behind the timer's back
 estimate_parasitics -placement
 
-source [file join [file dirname [info script]] crossings.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]

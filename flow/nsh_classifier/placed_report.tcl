@@ -69,29 +69,42 @@ foreach {label option objects} [list \
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
   -digits 1 >> $::env(PLACED_REPORT)
 
-# crossings: wire length and transition at the far end
+# signal nets over a pipe, which the channels should leave at none
 set report [open $::env(PLACED_REPORT) a]
-set longest 0.0
-set worst_slew 0.0
-set count 0
+set pipes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "nsh_pipe"} {
+    lappend pipes [$inst getBBox]
+  }
+}
+set over 0
 foreach net [$block getNets] {
-  if {![string match cross_*_wire* [$net getName]]} {
+  if {[$net getSigType] ne "SIGNAL"} {
     continue
   }
-  incr count
-  set low 1e9
-  set high -1e9
+  set xs {}
+  set ys {}
   foreach iterm [$net getITerms] {
-    set y [ord::dbu_to_microns [lindex [[$iterm getInst] getLocation] 1]]
-    set low [expr {min($low, $y)}]
-    set high [expr {max($high, $y)}]
-    if {[$iterm isInputSignal]} {
-      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+    if {[[[$iterm getInst] getMaster] getName] eq "nsh_pipe"} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set x_low [tcl::mathfunc::min {*}$xs]
+  set x_high [tcl::mathfunc::max {*}$xs]
+  set y_low [tcl::mathfunc::min {*}$ys]
+  set y_high [tcl::mathfunc::max {*}$ys]
+  foreach box $pipes {
+    if {$y_low < [$box yMin] && $y_high > [$box yMax] && $x_high > [$box xMin] && $x_low < [$box xMax]} {
+      incr over
+      break
     }
   }
-  set longest [expr {max($longest, $high - $low)}]
 }
-puts $report [format "\ncrossings %d, longest span %.1f um, worst transition at a far end %.1f ps" \
-  $count $longest $worst_slew]
+puts $report [format "\nsignal nets with cells on both sides of a pipe row and over a pipe column: %d" $over]
 close $report

@@ -54,8 +54,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_KEYS)/floorplan.key | $(TOP_BUILD)/synth.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call top-step,floorplan,$(TOP_ORFS_MAKE) do-1_synth && $(TOP_ORFS_MAKE) do-floorplan)
 
-# placement: global placement, scan chains, port buffers, crossings, repair, legalisation
-TOP_PLACE_INPUTS = $(addprefix flow/nsh_classifier/,place_post.tcl scan_chains.tcl crossings.tcl \
+# placement: global placement, scan chains, port buffers, repair, legalisation
+TOP_PLACE_INPUTS = $(addprefix flow/nsh_classifier/,place_post.tcl scan_chains.tcl port_buffers.tcl \
   place_repair.tcl)
 
 $(TOP_KEYS)/place.key: $(TOP_KEYS)/floorplan.key $(TOP_PLACE_INPUTS) FORCE
@@ -65,7 +65,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_KEYS)/place.key | $(TOP_RESULTS)/2_floorplan.o
 	$(call top-step,place,$(TOP_ORFS_MAKE) do-place)
 
 # clock tree, trunks up the channel through the island, repair
-TOP_CTS_INPUTS = $(addprefix flow/nsh_classifier/,clock_trunk.tcl cts_post.tcl)
+TOP_CTS_INPUTS = $(addprefix flow/nsh_classifier/,cts_pre.tcl clock_trunk.tcl pipe_trunk.tcl cts_post.tcl)
 
 $(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key $(TOP_CTS_INPUTS) FORCE
 	$(update-key)
@@ -110,7 +110,7 @@ $(eval $(call top-save-point,cts,cts,4_cts))
 $(eval $(call top-save-point,routed,route,5_route))
 $(eval $(call top-save-point,final,final,6_final))
 
-# size, worst paths by interface and the crossings of the placed top
+# size, worst paths by interface and the nets over the pipes of the placed top
 $(TOP_BUILD)/placed_report.txt: $(TOP_KEYS)/place.key flow/nsh_classifier/placed_report.tcl | $(TOP_RESULTS)/3_place.odb
 	$(call top-step,report_placed,$(TOP_ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/nsh_classifier/placed_report.tcl) \
 	  RUN_LOG_NAME_STEM=report_placed LAYOUT_DB=$(abspath $(TOP_RESULTS)/3_place.odb) \
