@@ -11,6 +11,7 @@ all: ci
 include tools/tools.mk
 include flow/flow.mk
 include flow/nsh_classifier/rules.mk
+include flow/handoff.mk
 
 # aged view
 aged: $(BUILD)/aged/.done
