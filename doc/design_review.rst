@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan and the requirements added cases S1 to S5. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it.
+The plan was reviewed before design work by readers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan and the requirements added cases S1 to S5. The rows A1 to A4 come from the layouts. The lane channels that replaced the crossings over the pipes (A2) were read by a reader who had no part in the change and was given only the plan, the interface document and the locked limits, which added C1 to C10. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,53 @@ The plan was reviewed before design work by readers who had no part in it and we
      - serious
      - An own check, ``make check-ir-top``, draws the pipes' current along their straps. It reads 1.4 to 2.0% at the pipes. The worst drop is then in the top's own logic: 4.1% on VDD and 9.2% on VSS in the south strip, where the 2,096 crossing drivers stand in eight rows, and the spine's south edge. Open: the strips' grid and the spread of the crossing drivers.
      - whole sign-off run 3 of the top, ``ir`` and ``drc``; ``make check-ir-top`` on its layout
+   * - C1
+     - The plan balances the lane port registers to the pipes' port registers, about 440 ps down the tree. Measured from an ideal clock at the pin, ``hdrN_ready`` would take 440 + 60 + 216 + 45 ps against 393 ps, the results 694 ps against 324 ps, and every lane input would need about 200 ps of hold repair at FF. The plan did not say which clock the port budgets count from, nor that the result merge registers and the ready's synchroniser are port registers.
+     - serious
+     - The plan now states that port budgets count from the mean clock arrival at each clock's port registers, as the sign-off command measures them, names the lane port registers, the lane reset synchroniser and the result merge registers as port registers held within 34.5 ps of their mean, and gives the synchroniser a branch of its own.
+     - COVER_C1
+   * - C2
+     - The plan put the bus on M6 and M7, but M7 is vertical. Lane 0's configuration tokens (about 180 wires) and the read results (about 80) cross up to 860 um of spine from channel A's head to column 3; on M4 at 0.72 ps/um that takes about 760 ps against 690 ps. The ``pb_in_valid`` enable meets only at the M6 rate.
+     - serious
+     - The plan's spine budget now counts the tokens and read results and sends the long wires (bus, tokens, read results) to M6 and the lanes to M4, and the bus is repaired with a wire model between M4's and M6's. No register is added, since the RTL is frozen; the token and read paths are judged at placement and global routing.
+     - COVER_C2
+   * - C3
+     - The drop derivation covered only the M5 straps between M8 feeds (2.6 mV, 0.37%). The bumps, M9, M8 and the stacks carry 1.78 A, and the pipes' stacks had no cut count.
+     - serious
+     - The M8 and M9 mesh and the bumps are those of whole sign-off run 3, whose drop at the pipes is analysed in A4; the pipes' stacks now take the full width of each M9 strap. The figures come from the sign-off ``ir`` check and ``make check-ir-top`` on the new layout.
+     - COVER_C3
+   * - C4
+     - The bands summed to 486.34 um against a 486 um die, since the spine was given as 124 um.
+     - minor
+     - The spine is 123.66 um, and the north pipes start on a row boundary.
+     - the floorplan, by construction in the flow's geometry
+   * - C5
+     - The bus budgets counted 45% inside the block, where the constraints leave 55% (440 ps) at each port, and stages at 23% and 77% fall on the lane channels' heads, where 1,048 lane wires turn into the spine. The enable from ``pb_in_valid`` does bound the first stage, to about 230 um at the M4 rate.
+     - minor
+     - The stages stand at 17% and 83% (about 200 um and 984 um), inside the window that the middle segment (at least 95 um from each edge) and the enable (at most 230 um at the M4 rate) leave, and clear of the channel heads.
+     - COVER_C5
+   * - C6
+     - Pins cannot stand under the M5 straps and their stacks, which leaves 17.6 pins per um, so 1,048 pins need 59.4 of the 60 um foot.
+     - minor
+     - The foot is 64 um, 8 um under each neighbouring pipe, and the pin script skips the tracks under the straps.
+     - the floorplan: every lane pin placed (the pin script stops with an error when a foot has too few places)
+   * - C7
+     - The shared lane reset synchroniser drives both feet, 300 um away, and meets the ready's output budget by about 38 ps on M4.
+     - minor
+     - None in the RTL, which is frozen. The synchroniser stands midway between the feet in a region of its own.
+     - COVER_C7
+   * - C8
+     - The plan gave the pipe as 268.8 x 168.0 um, over the locked 45,050 um2, with the macros at 50.6% of the core.
+     - minor
+     - The plan gives the frozen 267.57 x 168.21 um (45,008 um2), with the macros at 50.7% of the die.
+     - the pipe's LEF view
+   * - C9
+     - The path to the farthest pipe clock pin is about 761 um, not 720 um, which leaves 18 ps of the top's 360 ps share.
+     - minor
+     - None. The total still fits 650 ps, and the flat timing check measures it.
+     - COVER_C9
+   * - C10
+     - The north halves of the lane channels carry 162 wires in 48 um and stand mostly idle, about 14,100 um2.
+     - minor
+     - None for now. Moving the FIFOs and the collector there would allow a shorter spine, a change left for a later floorplan.
+     - not covered

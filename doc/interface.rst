@@ -244,23 +244,27 @@ After reset the pairs are invalid, the extractors disabled and the rule-enable r
 Ordering and shared resources
 -----------------------------
 
+In the table, before and after compare cycles, so a flit accepted in the same cycle as another is neither before nor after it. At 16 slots, lane N's packets go to pipes N and N+4 in turn, starting with pipe N after a core reset, and every flit of a packet goes to the same pipe.
+
 .. list-table::
    :header-rows: 1
 
    * - requests that meet
      - outcome
    * - packets on one lane
-     - results leave in the lane's packet order, at most one a cycle
+     - results leave in the lane's packet order, at most one a cycle. The lane's two pipes have the same fixed latency and take at most one last flit a cycle between them, so they never finish in the same cycle
    * - packets on different lanes
-     - the order between result streams is free
+     - the order between result streams is free. Results of different lanes can leave in the same cycle, each on its own stream
+   * - configuration result and lane 0 data results
+     - the configuration result comes from pipe 0 or from the pipe that a read addresses, possibly a pipe of another lane, and always leaves on result stream 0. Its command goes to the pipes in a cycle with no flit, so it never finishes in the same cycle as a data result of lane 0
    * - configuration packet and data packets on lane 0
      - a data packet before it in lane 0 sees none of its write, and one after it sees all of it
    * - configuration write and data packets on lanes 1 to 3
-     - a packet whose last flit was accepted before the configuration packet's first flit sees none of the write. A packet whose first flit was accepted 8 or more cycles after the configuration packet's last flit sees all of it. A packet in between sees either all of it or none of it
+     - a packet whose last flit was accepted before the configuration packet's first flit sees none of the write. A packet whose first flit was accepted 8 or more cycles after the configuration packet's last flit sees all of it. A packet in between sees either all of it or none of it. Where several writes are pending, the writes that a packet sees are the first ones in lane 0's order
    * - write and a later read of the same entry
-     - the read returns the written value, since both go through lane 0 in order
+     - the read returns the written value, even directly behind the write, since both go through lane 0 in order and every pipe holds the same copy. A read returns the entry as left by every command before it on lane 0 and by none after it. A match row or action not written since power-up reads as an undefined value
    * - configuration write and lookups in flight
-     - a lookup that entered a pipe before the write sees the old tables at every stage, and one that entered after it sees the new tables at every stage
+     - a lookup that entered a pipe before the write sees the old tables at every stage, and one that entered after it sees the new tables at every stage. A packet is never split, because no command enters a pipe between the flits of one packet
    * - changing one rule
      - each write is atomic on its own. To change rule r without a window in which a mix of old and new rows hits, write the new rule at a free index s, then enable s and clear r in one write of the rule-enable register. Because the lowest matching rule wins, s must keep r's priority against every rule that overlaps it: no rule between s and r may match a key that the rule matches. If no such index is free, the rules between are first moved one at a time by the same method
    * - configuration packet and packet starts
@@ -282,10 +286,10 @@ Resets
      - effect
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
-     - every lane, the dispatcher, the collector and all eight pipes return to their reset state. Packets in flight are dropped with no result. ``hdrN_ready`` and ``resN_valid`` are 0 from the second ``core_clk`` edge after ``core_rst_n`` falls until the lanes are released, after the pipes. The bus is not affected
+     - every lane, the dispatcher, the collector and all eight pipes return to their reset state. ``hdrN_ready`` and ``resN_valid`` are 0 from the second ``core_clk`` edge after ``core_rst_n`` falls until the lanes are released, after the pipes, at most 64 ``core_clk`` cycles after the first edge that samples ``core_rst_n`` at 1. A result that leaves before the second edge is valid. Every other packet in flight, and every flit accepted after ``core_rst_n`` falls, gives no result. A configuration command whose result has not left may or may not have been carried out, so a match row or action that it writes holds either its old or its new value. The bus is not affected
    * - ``buf_rst_n``
      - 8 ``buf_clk`` cycles
-     - both bus stages are emptied. ``pb_out_valid`` is 0 from the second ``buf_clk`` edge after ``buf_rst_n`` falls until two cycles after the first word taken after release. The classifier is not affected
+     - both bus stages are emptied. ``pb_out_valid`` is 0 from the second ``buf_clk`` edge after ``buf_rst_n`` falls, and a word that leaves before that edge is correct. Counting the ``buf_clk`` edges that sample ``buf_rst_n`` at 1, the words offered at the first two are discarded, the word at the third is either discarded or passed, and every later word is passed. The classifier is not affected
 
 Both resets are taken through a two-stage synchroniser on their own clock for assertion and release, so they may change at any time. Every register enters and leaves reset on a clock edge. After a core reset, each lane accepts and discards flits until one with ``hdrN_first`` = 1, so a packet that the reset interrupted yields no result, even where the sender resumes it. While a packet is in progress, ``hdrN_first`` is ignored.
 
@@ -354,4 +358,22 @@ Ports of the pipe
      - 8 each
      - scan chains
 
-A pipe takes one packet at a time: the first flit of a packet comes after the last flit of the one before, and no token comes between them. At ``SLOTS`` below 16, flits come at least 16 / ``SLOTS`` cycles apart. ``res_valid`` is 1 exactly ``PIPE_LATENCY`` (13) cycles after the cycle that presents a last flit, or a token with ``in_respond`` = 1. A write token updates each table as it passes the stage that uses it, so every packet sees it wholly or not at all. The pipe never stalls.
+A pipe takes one packet at a time: the first flit of a packet comes after the last flit of the one before, and no token comes between them. At ``SLOTS`` below 16, flits come at least 16 / ``SLOTS`` cycles apart. ``res_valid`` is 1 exactly ``PIPE_LATENCY`` (13) cycles after the cycle that presents a last flit, or a token with ``in_respond`` = 1. The pipe never stalls.
+
+A token reads or writes each table at the stage where lookups use it, counted in cycles after the cycle that presents the token or flit. Flits and tokens never share a stage, so every packet sees a write token wholly or not at all, and a read token returns the table as left by every token before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - stage
+   * - pairs
+     - 3
+   * - extractors
+     - 5
+   * - match rows
+     - 8
+   * - rule enable
+     - 10
+   * - actions
+     - 11

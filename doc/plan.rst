@@ -118,7 +118,7 @@ Each pipe has 16 ``fakeram_256x128`` (16.72 x 84.0 um, pins on one long edge on 
 Floorplan
 ---------
 
-Top, about 1,100 x 486 um, from south to north:
+Top, 1,183.68 x 486.00 um (575,268 um2 against the 590,000 um2 goal), from south to north:
 
 .. list-table::
    :header-rows: 1
@@ -127,38 +127,74 @@ Top, about 1,100 x 486 um, from south to north:
      - height
      - contents
    * - south strip
-     - 15 um
-     - lane port registers and port buffers
+     - 15.12 um
+     - port buffers, the lane reset synchroniser, and the feet of the lane channels
    * - south pipe row
-     - 168 um
-     - four pipes, orientation R0, ports facing north
+     - 168.21 um
+     - pipes 0 to 3, orientation R0, ports facing north
    * - spine
-     - 124 um
-     - lane FIFOs, dispatcher, collector, configuration decoder, bus stages, clock trunks
+     - 123.66 um
+     - lane FIFOs at the channel heads, dispatcher, collector, configuration decoder, bus stages, clock trunks
    * - north pipe row
-     - 168 um
-     - four pipes, orientation MX, ports facing south
+     - 168.21 um
+     - pipes 4 to 7, orientation MX, ports facing south
    * - north strip
-     - 11 um
+     - 10.8 um
      - result port buffers
 
-Four pipes of 268.8 um and three 8 um channels give a row of 1,091 um. The channels are plain, except for a clock-buffer island at mid-height of the central south channel. The spine height is set by routing rather than cells: a cross-section carries the four lanes (2,088 wires), the bus (1,025) and the results, about 3,500 horizontal wires on M2, M4 and M6. The lanes cross the south pipes and the results cross the north pipes on M7, the top's only layer above the pipes, about 180 um each. Each crossing net is driven by a BUFx16f and is never buffered over a pipe. The crossings lie side by side, so most of their capacitance is to each other: extracted at the minimum width and spacing, a lane crossing reached 255 ps of transition against the 100 ps limit. They are therefore routed at twice the width and spacing, the channels are closed to routing below M7 except at the island, so that no crossing winds up a channel on M3 to M5, and the stacks that join the pipes' M6 supply pins to M9 are two cuts wide, which leaves most of the M7 tracks over the pipes free. The lanes enter under the two central pipe columns, so the farthest pipe is about 550 um from the lane FIFOs. The bus runs along the spine on M4 and M6, and a corridor on M6 along the spine's centre line is kept for the clock trunks. The two bus stages stand 15% of the die in from the west and east edges, nearer than a quarter, because the first stage's clock gate takes its enable from ``pb_in_valid`` and is clocked about 200 ps ahead of the stage's flops.
+Column N holds pipes N and N+4, which serve lane N. From west to east a row is pipe column 0, lane channel A, column 1, the clock channel, column 2, lane channel C and column 3. Channel A carries lanes 0 and 1 from the south edge to the spine and result streams 0 and 1 from the spine to the north edge; channel C does the same for lanes and results 2 and 3. Each lane and each result stream therefore stays beside its own column, and no signal net runs over a pipe. M7 over the pipes carries only the supply stacks. The clock channel is a plain channel of 8.1 um with the clock-buffer island at mid-height of its south half.
 
-Pipe, about 268.8 x 168.0 um (1:1.6), 62% of the core taken by cells and macros at the first floorplan: the 16 match SRAMs sit in a west and an east half, each two rows of two face-to-face pairs. A pair is mirrored so that its pin edges face a 10 um channel, and the back edges of neighbouring pairs abut. The SRAMs are flush with the north and south edges. The channels hold the row registers and the first AND level. A central column about 93 um wide holds the input registers and window at the north edge, the decoders, walker and extractors, the key registers, the final AND and priority select, and the action SRAM. The ports sit on the north edge on M5 over the central column. The macros take 50.6% of the core.
+A lane channel is 48.08 um wide between the pipes' outlines, and its rows stop 2 um short of each pipe. Its width is set by its wires:
 
-Layers: the pipe routes signals on M1 to M6 and has its grid up to M6; the top routes signals on M1 to M7 and has its grid on M8 and M9.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - wires in a lane (valid, first, last, 8-bit tag, 512-bit data, ready)
+     - 524
+   * - wires up the south half of a lane channel (two lanes)
+     - 1,048
+   * - vertical tracks, M5 at 48 nm and M7 at 64 nm (M3 is left to the repeaters' own wiring)
+     - 36.5 per um
+   * - less the M5 supply pair (0.312 um in every 10.8 um), at the router's 75% of each layer
+     - 26.6 wires per um
+   * - width for 1,048 wires
+     - 39.4 um
+   * - margin for the repeaters' via stacks, the clock branches and scan
+     - 8.7 um (18%)
+   * - wires up the north half (two result streams of 81)
+     - 162
+
+The lane pins sit at the channel's foot on the south edge, lane 0 (or 2) in its west half and lane 1 (or 3) in its east half. Pins take every second track of M5 (96 nm) and of M7 (128 nm), 18.2 pins per um, less the tracks under the M5 supply straps and their stacks, 17.6 pins per um, so the 1,048 pins need 59.4 um; the foot is 64 um wide and reaches 8 um under each neighbouring pipe, inside the south strip. The result pins sit at the channel's head on the north edge, on M5 every 240 nm, 39 um for the 162 pins.
+
+Repeaters hold the data transition to 100 ps at ``SS_aged``. From the aged Liberty, a BUFx4 driving 100 um of M5 (17.7 fF with the next input) gives about 62 ps at its output and 74 ps at the far end, and about 72 ps of delay, 0.72 ps/um. A BUFx8 driving 150 um of M7 or M6 gives about 64 ps at the far end and 0.44 ps/um; at 200 um it reaches 98 ps, too close to the limit. The lane path from the port register at the channel foot to the lane FIFO at the channel head is about 190 um, two or three repeaters and about 150 ps of the 690 ps cycle. The lane FIFOs sit in the spine at the channel heads, and the dispatch registers at each pipe's ports, up to 300 um further along the spine.
+
+Each lane's port registers, the fan-in of its ready and the channel's lane reset synchroniser are placed at the channel's foot, and the result merge registers with the channel's result reset synchroniser at its head. Each lane channel has a lane and a result synchroniser of its own (west for lanes 0 and 1, east for 2 and 3): one shared pair would stand about 300 um from both channels, and at the first placement of this floorplan the shared result synchroniser's path to ``res0_valid`` took 503 ps against 324 ps. The synchronisers are equal, so they assert and release on the same edges, as far as any one of them is exact.
+
+The spine carries the bus (1,025 wires) from the west to the east edge, one lane at most in any cross-section between a channel head and its column's ports, the result streams between the pipes' ports and the channel heads, and the configuration tokens (about 180 wires) and read results (about 80) between lane 0's channel head and all eight pipes, about 860 um at most. That is under 2,500 horizontal wires against about 3,300 on M4 and M6 at 75%. The bus, the tokens and the read results are the long ones, and at 0.72 ps/um on M4 an 860 um token path would take about 760 ps, so they are meant for M6 (0.44 ps/um); the lanes and the local result wires take M4. A corridor on M6 along the spine's centre line is kept for the clock trunks.
+
+The two bus stages are placed from the three segments' budgets. The constraints give the outside 45% of the 800 ps period at each port, which leaves 440 ps from the pin to the first stage and from the second stage to the pin, and the whole period between the stages. Less about 60 ps for clock-to-output, setup and uncertainty, the middle segment has about 740 ps, which at the M4 rate of 0.72 ps/um covers about 1,000 um, so each stage must stand at least about 95 um from its edge. The first stage's clock gate takes its enable from ``pb_in_valid`` and is clocked about 200 ps ahead of the stage's flops, which leaves the enable about 170 ps of wire, 230 um at the M4 rate or 380 um at the M6 rate. The stages stand at 17% and 83% of the die width (about 200 um and 984 um from the west edge), inside both bounds and clear of the lane channels' heads and feet (272 to 328 um and 856 to 912 um), where 1,048 lane wires turn into the spine. The 784 um between them take about 565 ps at the M4 rate. The bus is repaired with a wire model between M4's and M6's, and the buffer clock reaches both stages within its 40 ps port skew.
+
+Pipe, 267.57 x 168.21 um (1:1.59), 62% of the core taken by cells and macros at the first floorplan: the 16 match SRAMs sit in a west and an east half, each two rows of two face-to-face pairs. A pair is mirrored so that its pin edges face a 10 um channel, and the back edges of neighbouring pairs abut. The SRAMs are flush with the north and south edges. The channels hold the row registers and the first AND level. A central column about 93 um wide holds the input registers and window at the north edge, the decoders, walker and extractors, the key registers, the final AND and priority select, and the action SRAM. The ports sit on the north edge on M5 over the central column. The macros take 50.7% of the die.
+
+Layers: the pipe routes signals on M1 to M6 and has its grid up to M6; the top routes signals on M1 to M7 outside the pipes, and has its grid on M8 and M9.
 
 Clocks
 ------
 
-The core clock enters at the centre of the south edge and runs up the central south channel to the spine centre, through the buffer island at mid-height, so that no segment is longer than about 90 um. The buffer clock takes the same route. A trunk on M6 and M7 then feeds the four pipe columns and the spine's leaf clusters. In each pipe a trunk on M5 and M6 runs from the clock pin at the middle of the north edge to the central column and the four channels.
+The core clock enters at the centre of the south edge and runs up the clock channel to the spine's south edge, through the buffer island at mid-height, so that no segment is longer than about 90 um. The buffer clock takes the same route. Both buffers go in ahead of the tree, whose root is then the channel's mouth. From the mouth the top's registers get the tree builder's tree, with a branch down each lane channel to the lane port registers at its foot. The eight pipe clock pins are held out of it and get an H-tree of their own along the spine's centre line: from the centre to a node over each lane channel, then to each column's centre, then 62 um up and down to the two pipes' pins, 516 um and nine BUFx16f on every branch. Delay cells at the root of one of the two trees then put the top's registers, on average, the pipe's shortest internal clock path (its timing view's ``min_clock_tree_path``, where its port registers lie) after the pipe pins. In each pipe a trunk on M5 and M6 runs from the clock pin at the middle of the north edge to the central column and the four channels.
 
-Insertion from ``core_clk`` to any flop is at most 650 ps. The budget is 360 ps in the top to the farthest pipe's clock pin (about 720 um) and 250 ps inside the pipe, 610 ps in all, with the top's own leaves balanced to the pipes' flops. The farthest pin needs about 0.45 ps/um with clock transitions held to 50 ps, which is why the top takes the larger share. The buffer clock has its own tree to the two bus stages, balanced so that both stages lie within 30 ps of their mean arrival. Clock nets keep transitions to 50 ps and data nets to 100 ps at ``SS_aged``. At least 95% of the trunk wire lies on the named layers.
+Insertion from ``core_clk`` to any flop is at most 650 ps. The budget is 360 ps in the top to the farthest pipe's clock pin (about 720 um) and 250 ps inside the pipe, 610 ps in all. The top's own leaves are balanced to the pipes' port registers, which the pipe's timing view gives as its clock pin's latency, and every sink inside a pipe is reached within the pipe's 250 ps. The farthest pin needs about 0.45 ps/um with clock transitions held to 50 ps, which is why the top takes the larger share. Port budgets count from the mean clock arrival at the registers of each clock's ports, as the sign-off command measures them, not from an ideal clock at the pin. The lane port registers of both channels, the lane reset synchroniser that drives the ready outputs and the result merge registers are such port registers, so their clock arrivals must lie within 5% of the period (34.5 ps) of their mean, and the tree gives the synchroniser a branch of its own; the two channel branches are therefore of equal length from the spine centre. The buffer clock has its own tree to the two bus stages, balanced so that both stages lie within 30 ps of their mean arrival. Clock nets keep transitions to 50 ps and data nets to 100 ps at ``SS_aged``. At least 95% of the trunk wire lies on the named layers.
 
 Power
 -----
 
-The pipe's grid is M1 and M2 rails, M5 straps across the whole pipe (over the SRAMs they also reach the M4 supply pins, and in the channels they leave vertical signal tracks), and M6 straps that are its supply pins. The top's grid is M8 and M9 straps fed from a bump array, joined to each pipe's M6 pins and to the spine's rails. The static IR-drop limit of 3% a rail is shared as 1.0% in the pipe and 2.0% at the top, because the drops of the two levels add.
+The pipe's grid is M1 and M2 rails, M5 straps across the whole pipe (over the SRAMs they also reach the M4 supply pins, and in the channels they leave vertical signal tracks), and M6 straps that are its supply pins. The top's grid is M8 and M9 straps fed from a bump array, joined to each pipe's M6 pins and to the top's own rows. The static IR-drop limit of 3% a rail is shared as 1.0% in the pipe and 2.0% at the top, because the drops of the two levels add.
+
+Each pipe draws 136.4 mW, about 195 mA at 0.7 V, taken from M9 to its M6 strap pins by stacks the full width of each M9 strap, with the V6 and V8 cuts at the pitches the deck allows. With no signal over the pipes, M7 there is free for them.
+
+The top's own cells draw about 155 mW (whole sign-off run 3 of the top), 221 mA. Their rows take it through M1 and M2 rails from M5 straps (0.12 um, 3.9 ohm/um) every 10.8 um a net, which are fed from the M8 straps every 10.8 um along their length by stacks, so no point of a rail or strap lies more than 5.4 um from a feed. The densest area is a lane channel's foot, with about 1,050 port buffers, 1,050 port registers and their repeaters, about 7 mW in 60 x 40 um, or 3 uW/um2. A 10.8 x 10.8 um tile there draws 0.5 mA, which drops I R L / 8 = 2.6 mV (0.37%) along its strap between two feeds. The grid of the strips, channels and spine is therefore the same 0.12 um M5 strap pitch as before; the previous hot spot, 2,096 crossing drivers of about 9 mW in eight rows of the south strip, is gone with the crossings.
 
 Test
 ----
@@ -170,4 +206,4 @@ Threshold flavours: LVT for flops and clock buffers, SLVT only where timing need
 RTL freeze
 ----------
 
-The RTL is frozen at commit ec9a607. At freeze the pipe's die and core are 267.57 x 168.21 um, and the top's die is 1,100.16 x 486.00 um with a core of 1,100.16 x 483.84 um. After freeze an RTL change needs a reason from a report, a review row or a failing test, and is recorded with the run that called for it.
+The RTL is frozen at commit ec9a607. At freeze the pipe's die and core are 267.57 x 168.21 um, and the top's die was 1,100.16 x 486.00 um. The lane channels (review row A2) widened the top to 1,183.68 x 486.00 um with a core of 1,183.68 x 483.84 um; the RTL is unchanged by it. After freeze an RTL change needs a reason from a report, a review row or a failing test, and is recorded with the run that called for it.
