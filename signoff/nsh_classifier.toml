@@ -1,5 +1,8 @@
 include = ["signoff/nsh_classifier.limits.toml", "signoff/nsh_classifier.bumps.toml"]
 design = "designs/nsh_classifier.json"
+# The timing audit behind clocks, sdc, constrained and exceptions ran past 60 minutes on the
+# lane-channel layout beside other runs; each tool's time-out is six times the default.
+patience = 6
 
 # a trial layout in another build folder: -D layout=build/FOLDER
 [vars]
