@@ -121,17 +121,17 @@ The plan was reviewed before design work by readers who had no part in it and we
      - The plan balances the lane port registers to the pipes' port registers, about 440 ps down the tree. Measured from an ideal clock at the pin, ``hdrN_ready`` would take 440 + 60 + 216 + 45 ps against 393 ps, the results 694 ps against 324 ps, and every lane input would need about 200 ps of hold repair at FF. The plan did not say which clock the port budgets count from, nor that the result merge registers and the ready's synchroniser are port registers.
      - serious
      - The plan now states that port budgets count from the mean clock arrival at each clock's port registers, as the sign-off command measures them, names the lane port registers, the lane reset synchroniser and the result merge registers as port registers held within 34.5 ps of their mean, and gives the synchroniser a branch of its own.
-     - COVER_C1
+     - sign-off run 4 of the top: ``slack`` times every port against the mean arrival of its clock's port registers; the port-register skew itself (``clocks``) did not finish in that run, see signoff/pending
    * - C2
      - The plan put the bus on M6 and M7, but M7 is vertical. Lane 0's configuration tokens (about 180 wires) and the read results (about 80) cross up to 860 um of spine from channel A's head to column 3; on M4 at 0.72 ps/um that takes about 760 ps against 690 ps. The ``pb_in_valid`` enable meets only at the M6 rate.
      - serious
      - The plan's spine budget now counts the tokens and read results and sends the long wires (bus, tokens, read results) to M6 and the lanes to M4, and the bus is repaired with a wire model between M4's and M6's. No register is added, since the RTL is frozen; the token and read paths are judged at placement and global routing.
-     - COVER_C2
+     - sign-off run 4 of the top: setup -113.1 ps from lane 0's FIFO head to the dispatch stages of columns 2 and 3, open; a trial that moved the FIFO to the spine's centre and one that held long nets to M5 to M7 are in the record of the lane channels
    * - C3
      - The drop derivation covered only the M5 straps between M8 feeds (2.6 mV, 0.37%). The bumps, M9, M8 and the stacks carry 1.78 A, and the pipes' stacks had no cut count.
      - serious
      - The M8 and M9 mesh and the bumps are those of whole sign-off run 3, whose drop at the pipes is analysed in A4; the pipes' stacks now take the full width of each M9 strap. The figures come from the sign-off ``ir`` check and ``make check-ir-top`` on the new layout.
-     - COVER_C3
+     - sign-off run 4 of the top, ``ir`` (12.1% and 12.3% at the pipes' centres), and ``make check-ir-top`` on its layout (6.05% on VDD at the spine's south edge beside channel A's head): open
    * - C4
      - The bands summed to 486.34 um against a 486 um die, since the spine was given as 124 um.
      - minor
@@ -141,7 +141,7 @@ The plan was reviewed before design work by readers who had no part in it and we
      - The bus budgets counted 45% inside the block, where the constraints leave 55% (440 ps) at each port, and stages at 23% and 77% fall on the lane channels' heads, where 1,048 lane wires turn into the spine. The enable from ``pb_in_valid`` does bound the first stage, to about 230 um at the M4 rate.
      - minor
      - The stages stand at 17% and 83% (about 200 um and 984 um), inside the window that the middle segment (at least 95 um from each edge) and the enable (at most 230 um at the M4 rate) leave, and clear of the channel heads.
-     - COVER_C5
+     - sign-off run 4 of the top: the bus between its stages misses by 56.5 ps (78 endpoints) and the first stage's enable from ``pb_in_valid`` by 3.1 ps, open
    * - C6
      - Pins cannot stand under the M5 straps and their stacks, which leaves 17.6 pins per um, so 1,048 pins need 59.4 of the 60 um foot.
      - minor
@@ -151,7 +151,7 @@ The plan was reviewed before design work by readers who had no part in it and we
      - The shared lane reset synchroniser drives both feet, 300 um away, and meets the ready's output budget by about 38 ps on M4.
      - minor
      - None in the RTL, which is frozen. The synchroniser stands midway between the feet in a region of its own.
-     - COVER_C7
+     - sign-off run 4 of the top: ``hdrN_ready`` meets with 91.4 ps or more
    * - C8
      - The plan gave the pipe as 268.8 x 168.0 um, over the locked 45,050 um2, with the macros at 50.6% of the core.
      - minor
@@ -161,7 +161,7 @@ The plan was reviewed before design work by readers who had no part in it and we
      - The path to the farthest pipe clock pin is about 761 um, not 720 um, which leaves 18 ps of the top's 360 ps share.
      - minor
      - None. The total still fits 650 ps, and the flat timing check measures it.
-     - COVER_C9
+     - not measured on the lane-channel layout; the tree builder reports 696.4 to 718.5 ps to the top's registers (record of the lane channels)
    * - C10
      - The north halves of the lane channels carry 162 wires in 48 um and stand mostly idle, about 14,100 um2.
      - minor

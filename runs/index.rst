@@ -126,5 +126,35 @@ Each row is a run that decided something. Slack is at ``SS_aged`` for setup and 
      - 0
      -
      - nsh_classifier_whole_run3.rst
+   * - pipe sign-off 4
+     - ``nsh_pipe``
+     - whole run on the pipe rebuilt from the committed flow (same DEF as run 3)
+     - +27.3 (sign-off)
+     - 0
+     - +12.4
+     -
+     - 0
+     -
+     - nsh_classifier_channels.rst
+   * - top flows 12 to 15
+     - ``nsh_classifier``
+     - lane-channel trials, routed: tree from the pin, tree from the mouth, long nets held to M5 to M7 (detailed routing did not close), configuration lane at the centre
+     - -195.7, -140.4, not routed, -118.8 (flow)
+     -
+     -
+     - 1,150; 1,418; 444; 1,163 tracks
+     - 0, 0, 504,326, 0
+     -
+     - nsh_classifier_channels.rst
+   * - top flow 16 and sign-off 4
+     - ``nsh_classifier``
+     - lane channels, GDS; sign-off of every check but the DRC deck and the function checks; timing audit ran out of time
+     - -113.1 (sign-off); -87.4 (flow, routed)
+     - -31,770 (sign-off)
+     - -1.7
+     - 1,271 tracks at the end of global routing
+     - 0
+     - 575,268 (die)
+     - nsh_classifier_channels.rst
 
 Sign-off figures are also in ``runs/signoff.csv``, written by ``signoff run --record``.
