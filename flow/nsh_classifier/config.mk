@@ -35,7 +35,7 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
 # scan flops are swapped in after the floorplan; the reset synchronisers stay plain
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
-export SCAN_KEEP_OUT = *reset_sync.*
+export SCAN_KEEP_OUT = *reset_sync*.*
 
 # placement
 export PLACE_DENSITY ?= 0.55
