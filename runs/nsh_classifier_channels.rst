@@ -114,4 +114,6 @@ Of the 1,178 setup misses at ``SS_aged``, 837 run from lane 0's FIFO head to the
 
 The timing audit behind ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` did not finish in its 60 minutes with the host shared; the configuration now gives each tool six times the default time (``patience = 6``). The sign-off drop still lies at the pipes' centres with their stacks at full width, so the figure keeps coming from the model that draws a pipe's current at its strap centres. The own check finds the top's own worst point at the spine's south edge beside channel A's head (load_slew218634, 347.7, 184.95), among the repeaters where the lane wires turn into the spine; the drop there is the top grid's, and is open.
 
-Not run on this layout: the DRC deck, flat timing (``make check-flat-timing``) and scan shift through the chains.
+Not run on this layout: the DRC deck and flat timing (``make check-flat-timing``).
+
+The layout of this run has a fault that the CI dry run of commit 1342a97 found: the scan swap's keep-out pattern (``*reset_sync.*``) missed the per-channel synchronisers' new names, so their eight flops became scan flops on the chains, and the floorplan and scan check failed its ``chain_keep_out`` item. The pattern is ``*reset_sync*.*`` since commit ca26413. On a placement with the new pattern (``make TOP_BUILD=build/top_fix build/top_fix/placed.def``) the floorplan and scan check passes all 13 items, with 14 synchroniser flops plain and none on a chain. That layout has not been through sign-off; the figures above are those of the faulty one, where eight flops differ.
