@@ -87,6 +87,14 @@ Sign-off run 4 of the top
         fail drop/VSS: 12.347 % (at most 2), 86.4 mV at u_pipe0 (138.482, 93.897)
     OPEN  clocks       0 of 1 items passed
         error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  levels       1 of 1 items passed
+    ERROR goals        1 of 3 items passed
+    figures: synth_cells=37860 die_area_um2=5.7527e+05 core_area_um2=5.7271e+05 cell_area_um2=19695 wire_length_um=3.543e+06 power_mw=1269.5 period_ns=0.6896 setup_slack_ns=-0.11311 hold_slack_ns=-0.001717
+    SIGNOFF FAIL nsh_classifier (not signed off): 15 passed; failed: sdc, constrained, exceptions, goals; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults; not run: lock, design, bench, coverage, mutants, drc, record
+
+The 15 passed checks include LVS, routing (6 of 6, in 2 h 35 min with the host shared) and levels. The die-area goal passed; the two bench goals failed only because the bench was left out of the run. Power is 1,269.5 mW (whole run 3: 1,246.4 mW), cell area 19,695 um2 and wire 3.54 m (3.21 m).
 
 Of the 1,178 setup misses at ``SS_aged``, 837 run from lane 0's FIFO head to the dispatch stages of column 3, 78 between the bus stages (worst -56.5 ps), and one is the first bus stage's clock-gate enable from ``pb_in_valid`` (-3.1 ps). The lane ready outputs meet with 91.4 ps or more.
 

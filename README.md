@@ -6,7 +6,7 @@
 
 The routed top (`build/nsh_classifier/final.png`, scaled to 1,400 pixels): the south and north rows of four pipes (shown by their abstracts), the spine between them, the lanes climbing the two lane channels from their feet on the south edge and the results leaving at the channels' heads on the north edge (M7, pink), and the bus entering west and leaving east along the spine (M6, blue). No signal runs over a pipe.
 
-**Status: not signed off.** The pipe has SIGNOFF PASS (whole sign-off run 4 of the pipe, 29 checks, on the layout rebuilt at commit 1342a97). The top's floorplan changed this round: the lanes and results no longer cross the pipes but climb two buffered lane channels, and the pipes get a clock trunk of their own (runs/nsh_classifier_channels.rst). Sign-off run 4 of the top judged that layout with every check but the DRC deck and the function checks; it left setup (configuration tokens across the spine, the bus), transition on 8 pins, and the static drop open, and its timing audit (clocks, sdc, constrained, exceptions) ran out of time. In that layout the eight flops of the new reset synchronisers had been swapped to scan flops, a fault of the scan keep-out pattern that is fixed in commit ca26413 and not yet re-signed. Every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit ec9a607, with one later change for the lane channels (commit 5634383).
+**Status: not signed off.** The pipe has SIGNOFF PASS (whole sign-off run 4 of the pipe, 29 checks, on the layout rebuilt at commit 1342a97). The top's floorplan changed this round: the lanes and results no longer cross the pipes but climb two buffered lane channels, and the pipes get a clock trunk of their own (runs/nsh_classifier_channels.rst). Sign-off run 4 of the top judged that layout with every check but the DRC deck and the function checks; LVS, routing, levels and the die-area goal passed; it left setup (configuration tokens across the spine, the bus), transition on 8 pins, and the static drop open, and its timing audit (clocks, sdc, constrained, exceptions) ran out of time. In that layout the eight flops of the new reset synchronisers had been swapped to scan flops, a fault of the scan keep-out pattern that is fixed in commit ca26413 and not yet re-signed. Every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit ec9a607, with one later change for the lane channels (commit 5634383).
 
 ## Targets and measured results
 
