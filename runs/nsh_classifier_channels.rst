@@ -122,6 +122,19 @@ Of the 1,178 setup misses at ``SS_aged``, 837 run from lane 0's FIFO head to the
 
 The timing audit behind ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` did not finish in its 60 minutes with the host shared; the configuration now gives each tool six times the default time (``patience = 6``). The sign-off drop still lies at the pipes' centres with their stacks at full width, so the figure keeps coming from the model that draws a pipe's current at its strap centres. The own check finds the top's own worst point at the spine's south edge beside channel A's head (load_slew218634, 347.7, 184.95), among the repeaters where the lane wires turn into the spine; the drop there is the top grid's, and is open.
 
-Not run on this layout: the DRC deck and flat timing (``make check-flat-timing``).
+Flat timing (``make check-flat-timing``, both netlists with their parasitics) on the same layout:
+
+::
+
+    FAIL setup/func/SS_aged: wns -87.41 ps, tns -61223.90 ps, 3056 violating endpoints
+    PASS hold/func/FF: wns 7.82 ps, tns 0.00 ps, 0 violating endpoints
+    FAIL insertion/func/SS_aged: max 854.32 ps (limit 650.00), min 549.52 ps over 67565 clock pins of core_clk
+      pins: 67244 flop (latest 794.82 ps), 136 memory (latest 854.32 ps), 185 clock gate (latest 698.95 ps)
+    FAIL boundary_skew/func/SS_aged: max |skew| 86.47 ps (limit 60.00) over 5088 register pairs through 5016 pipe pins
+    PASS boundary_skew/func/FF: max |skew| 56.93 ps (limit 60.00) over 5088 register pairs through 5016 pipe pins
+
+Against whole run 2 of the old floorplan, the boundary skew fell from 137.0 to 86.5 ps at ``SS_aged`` and from 85.4 to 56.9 ps at FF, and flat hold went from -10.8 ps to a pass; insertion rose from 805.5 to 854.3 ps. The worst flat setup path is a scan hop that this check times in the func mode.
+
+Not run on this layout: the DRC deck.
 
 The layout of this run has a fault that the CI dry run of commit 1342a97 found: the scan swap's keep-out pattern (``*reset_sync.*``) missed the per-channel synchronisers' new names, so their eight flops became scan flops on the chains, and the floorplan and scan check failed its ``chain_keep_out`` item. The pattern is ``*reset_sync*.*`` since commit ca26413. On a placement with the new pattern (``make TOP_BUILD=build/top_fix build/top_fix/placed.def``) the floorplan and scan check passes all 13 items, with 14 synchroniser flops plain and none on a chain. That layout has not been through sign-off; the figures above are those of the faulty one, where eight flops differ.

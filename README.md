@@ -27,9 +27,9 @@ The routed top (`build/nsh_classifier/final.png`, scaled to 1,400 pixels): the s
 | top static IR drop | 2.0% | 12.06% VDD, 12.35% VSS, at the pipes' centres, where the analysis draws each pipe's current at the centres of its strap pins | sign-off run 4 of the top (all but DRC and the function checks), commit 1342a97 |
 | top static IR drop, pipes' current along their straps | 2.0% | 6.05% VDD at the spine's south edge beside channel A's head; VSS did not finish (the host ended it for memory) | `make check-ir-top` on the layout of sign-off run 4, commit 1342a97 |
 | top DRC | no class beyond a stock block's | not run on the lane-channel layout (whole run 3 of the old floorplan: V6.S.1-2-3, 4,929 markers, since given a cut pitch) | whole sign-off run 3 of the top, commit f1672bb |
-| insertion delay, core_clk to any flop, flat | 650 ps | not measured on the lane-channel layout; the tree builder reports 696.4 to 718.5 ps to the top's registers (whole run 2 of the old floorplan: 805.5 ps flat) | runs/nsh_classifier_channels.rst, commit 1342a97 |
-| skew across the pipe boundary, flat | 60 ps | 137.0 ps (SS_aged), 85.4 ps (FF) | `make check-flat-timing` on the layout of whole run 2 (old floorplan; not run on the lane channels), commit 7dcce1b |
-| flat setup and hold, both levels together | 0 ps | setup -48.3 ps, hold -10.8 ps (scan inputs) | `make check-flat-timing` on the layout of whole run 2 (old floorplan; not run on the lane channels), commit 7dcce1b |
+| insertion delay, core_clk to any flop, flat | 650 ps | 794.8 ps to the latest flop, 854.3 ps to the latest SRAM clock pin (old floorplan: 805.5 ps) | `make check-flat-timing` on the layout of sign-off run 4 of the top, commit 1dac9ce |
+| skew across the pipe boundary, flat | 60 ps | 86.5 ps (SS_aged), 56.9 ps (FF) (old floorplan: 137.0 and 85.4 ps) | `make check-flat-timing` on the layout of sign-off run 4 of the top, commit 1dac9ce |
+| flat setup and hold, both levels together | 0 ps | setup -87.41 ps (func, SS_aged), hold met (+7.82 ps at FF) (old floorplan: -48.3 and -10.8 ps) | `make check-flat-timing` on the layout of sign-off run 4 of the top, commit 1dac9ce |
 | clock-trunk wire on the named layers | 95% | pipe 98.1% on M5-M6 (commit 7dcce1b); top 96.9% on M6-M7 | `make check-layout-top` on the lane-channel trial layout (build/top_chan), commit be77ccf |
 | SLVT share | 35% of instances | pipe 9.3% (commit 7dcce1b); top 30.0% | `make check-layout-top` on the lane-channel trial layout (build/top_chan), commit be77ccf |
 | pipe cells (synthesized) | 72,000 planned | 28,370 | runs/synthesis_slots.rst |
@@ -77,7 +77,7 @@ Every check that does not pass yet is listed in `signoff/pending` with its reaso
 
 - Setup at the top (-113.1 ps). Lane 0's FIFO head sends the configuration tokens to all eight dispatch stages, up to 750 um across the spine (review row C2). Moving the FIFO to the spine's centre moved the miss to lane 0's own clock-gate enables (-118.8 ps in a trial). The dispatch and FIFO stages are clock-gated, and their gates are clocked ahead of their registers, which costs each enable path about 130 ps. A register stage on the token path, or enables registered near their gates, is the next step; both change the RTL.
 - The bus between its stages (-56.5 ps) and the first stage's enable from `pb_in_valid` (-3.1 ps), review rows A3 and C5.
-- The top's clock tree reaches its registers at about 700 ps: every ungated register is padded to the clock-gated ones. Insertion delay, boundary skew and flat timing were not measured on the lane-channel layout.
+- The top's clock tree reaches its registers at about 700 ps: every ungated register is padded to the clock-gated ones. Flat timing on the lane-channel layout gives 794.8 ps of insertion to the latest flop and 854.3 ps to the latest SRAM, and 86.5 ps of boundary skew at SS_aged; flat hold now passes.
 - The timing audit of sign-off run 4 (clocks, sdc, constrained, exceptions) ran out of its 60-minute limit beside other runs; the configuration now gives every tool six times its default time.
 - Static drop at the top (review rows A4, C3): sign-off reads 12.1% on VDD and 12.3% on VSS at the pipes' centres; with the pipes' current drawn along their straps (`make check-ir-top`) the worst is 6.05% on VDD at the spine's south edge beside channel A's head, where the lane repeaters stand. The VSS half of that check was ended by the host for memory.
 - DRC was not run on the lane-channel layout; the M5-to-M8 stacks now have the cut pitch that V6.S.1-2-3 asked for.
