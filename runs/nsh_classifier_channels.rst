@@ -118,9 +118,9 @@ Of the 1,178 setup misses at ``SS_aged``, 837 run from lane 0's FIFO head to the
      - 12.06% VDD, 12.35% VSS
    * - drop, ``make check-ir-top``
      - 4.10% VDD, 9.16% VSS
-     - 6.05% VDD; VSS ended by the host for memory
+     - 6.05% VDD, 4.52% VSS
 
-The timing audit behind ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` did not finish in its 60 minutes with the host shared; the configuration now gives each tool six times the default time (``patience = 6``). The sign-off drop still lies at the pipes' centres with their stacks at full width, so the figure keeps coming from the model that draws a pipe's current at its strap centres. The own check finds the top's own worst point at the spine's south edge beside channel A's head (load_slew218634, 347.7, 184.95), among the repeaters where the lane wires turn into the spine; the drop there is the top grid's, and is open.
+The timing audit behind ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` did not finish in its 60 minutes with the host shared; the configuration now gives each tool six times the default time (``patience = 6``). Run again with that (``signoff run --only clocks,sdc,constrained,exceptions``, 86 minutes), sdc (23 of 23), constrained and exceptions passed, and clocks passed every item, port-register skew included; its one failed item only asks that the pending row for clocks be removed, which it is. The sign-off drop still lies at the pipes' centres with their stacks at full width, so the figure keeps coming from the model that draws a pipe's current at its strap centres. The own check finds the top's own worst point at the spine's south edge beside channel A's head (load_slew218634, 347.7, 184.95), among the repeaters where the lane wires turn into the spine; the drop there is the top grid's, and is open.
 
 Flat timing (``make check-flat-timing``, both netlists with their parasitics) on the same layout:
 
