@@ -8,7 +8,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 set block [ord::get_db_block]
 set strap_width 1.6
-set strap_pitch 10.8
+set strap_pitch $::plan::strap_pitch
 
 # The pipes' M6 supply pins meet M9 through stacked vias, whose M8 landing must not
 # fall on an M8 strap of the other net. The M8 straps are therefore laid in a
@@ -77,9 +77,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # one M5 pair crosses the island, beside the clock's path up the channel
-set island_pair [expr {([::plan::channel_low 1] + [::plan::channel_high 1]) / 2.0 - 1.5}]
-set m5_offset [expr {fmod($island_pair, $strap_pitch)}]
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $m5_offset
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $::plan::m5_strap_offset
 add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing [expr {$strap_pitch / 2.0 - $strap_width}] \
   -pitch $strap_pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing [expr {5.0 - $strap_width}] \

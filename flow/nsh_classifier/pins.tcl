@@ -30,8 +30,8 @@ proc place_row {names edge layer start pitch} {
 # Lanes enter at the foot of their channel: lane 0 (2) in the west half, lane 1 (3) in the
 # east half, on every second M5 and M7 track. Tracks under the M5 supply straps stay free.
 proc track_positions {low high offset pitch} {
-  set strap_pitch 10.8
-  set strap_offset [expr {fmod([::plan::channel_centre 1] - 1.5, $strap_pitch)}]
+  set strap_pitch $::plan::strap_pitch
+  set strap_offset $::plan::m5_strap_offset
   set positions {}
   set position [expr {$offset + $pitch * ceil(($low - $offset) / $pitch)}]
   while {$position < $high} {
