@@ -65,8 +65,7 @@ foreach inst $::pipe_trunk {
 # The pipes' port registers lie their clock tree's shortest path behind the clock pin
 # (min_clock_tree_path in the pipe's timing view). Delay cells at the root of the pipes'
 # trunk or of the top's tree bring the top's registers to that much after the pipe pins.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
+# The constraints are read again after this, in cts_post.tcl, once the tree is final.
 set_propagated_clock [all_clocks]
 
 set port_latency ""
