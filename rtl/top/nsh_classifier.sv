@@ -117,8 +117,9 @@ module nsh_classifier
   logic [PIPES-1:0]                  send;
   logic [LANES-1:0]                  pop;
   logic [LANES-1:0]                  pop_counted;
-  logic                              token;
-  logic [PIPES-1:0]                  respond;
+  logic [LANES-1:0]                  column_token;
+  logic [TAG_BITS-1:0]               east_tag;
+  logic [FLIT_BITS-1:0]              east_data;
 
   logic [PIPES-1:0]                  in_valid;
   logic [PIPES-1:0]                  in_token;
@@ -419,21 +420,30 @@ module nsh_classifier
     .head_valid   (head_valid),
     .head_last    (head_last),
     .head_config  (head_config),
-    .head_opcode  (head_data[0][FLIT_BITS-65 -: 8]),
-    .head_pipe    (head_data[0][FLIT_BITS-78 -: 3]),
     .port_valid   (port_valid[LANES-1:1]),
     .config_start (config_start),
     .send         (send),
     .pop          (pop),
     .pop_counted  (pop_counted),
-    .token        (token),
-    .respond      (respond),
+    .column_token (column_token),
     .hold         (hold)
+  );
+
+  // command for the pipes of columns 2 and 3, loaded while it waits at lane 0's head
+  nsh_command_copy u_command_east (
+    .clk       (core_clk),
+    .scan_en   (scan_en),
+    .load      (head_valid[0] & head_config),
+    .tag       (head_tag[0]),
+    .data      (head_data[0]),
+    .copy_tag  (east_tag),
+    .copy_data (east_data)
   );
 
   // dispatch registers at the pipe inputs
   nsh_dispatch_stage #(
-    .LANE (2'd0)
+    .LANE (2'd0),
+    .PIPE (3'd0)
   ) u_dispatch0 (
     .clk          (core_clk),
     .scan_en      (scan_en),
@@ -446,8 +456,7 @@ module nsh_classifier
     .command_tag  (head_tag[0]),
     .command_data (head_data[0]),
     .send         (send[0]),
-    .token        (token),
-    .respond      (respond[0]),
+    .token        (column_token[0]),
     .in_valid     (in_valid[0]),
     .in_token     (in_token[0]),
     .in_respond   (in_respond[0]),
@@ -459,7 +468,8 @@ module nsh_classifier
   );
 
   nsh_dispatch_stage #(
-    .LANE (2'd1)
+    .LANE (2'd1),
+    .PIPE (3'd1)
   ) u_dispatch1 (
     .clk          (core_clk),
     .scan_en      (scan_en),
@@ -472,8 +482,7 @@ module nsh_classifier
     .command_tag  (head_tag[0]),
     .command_data (head_data[0]),
     .send         (send[1]),
-    .token        (token),
-    .respond      (respond[1]),
+    .token        (column_token[1]),
     .in_valid     (in_valid[1]),
     .in_token     (in_token[1]),
     .in_respond   (in_respond[1]),
@@ -485,7 +494,8 @@ module nsh_classifier
   );
 
   nsh_dispatch_stage #(
-    .LANE (2'd2)
+    .LANE (2'd2),
+    .PIPE (3'd2)
   ) u_dispatch2 (
     .clk          (core_clk),
     .scan_en      (scan_en),
@@ -495,11 +505,10 @@ module nsh_classifier
     .lane_last    (head_last[2]),
     .lane_tag     (head_tag[2]),
     .lane_data    (head_data[2]),
-    .command_tag  (head_tag[0]),
-    .command_data (head_data[0]),
+    .command_tag  (east_tag),
+    .command_data (east_data),
     .send         (send[2]),
-    .token        (token),
-    .respond      (respond[2]),
+    .token        (column_token[2]),
     .in_valid     (in_valid[2]),
     .in_token     (in_token[2]),
     .in_respond   (in_respond[2]),
@@ -511,7 +520,8 @@ module nsh_classifier
   );
 
   nsh_dispatch_stage #(
-    .LANE (2'd3)
+    .LANE (2'd3),
+    .PIPE (3'd3)
   ) u_dispatch3 (
     .clk          (core_clk),
     .scan_en      (scan_en),
@@ -521,11 +531,10 @@ module nsh_classifier
     .lane_last    (head_last[3]),
     .lane_tag     (head_tag[3]),
     .lane_data    (head_data[3]),
-    .command_tag  (head_tag[0]),
-    .command_data (head_data[0]),
+    .command_tag  (east_tag),
+    .command_data (east_data),
     .send         (send[3]),
-    .token        (token),
-    .respond      (respond[3]),
+    .token        (column_token[3]),
     .in_valid     (in_valid[3]),
     .in_token     (in_token[3]),
     .in_respond   (in_respond[3]),
@@ -537,7 +546,8 @@ module nsh_classifier
   );
 
   nsh_dispatch_stage #(
-    .LANE (2'd0)
+    .LANE (2'd0),
+    .PIPE (3'd4)
   ) u_dispatch4 (
     .clk          (core_clk),
     .scan_en      (scan_en),
@@ -550,8 +560,7 @@ module nsh_classifier
     .command_tag  (head_tag[0]),
     .command_data (head_data[0]),
     .send         (send[4]),
-    .token        (token),
-    .respond      (respond[4]),
+    .token        (column_token[0]),
     .in_valid     (in_valid[4]),
     .in_token     (in_token[4]),
     .in_respond   (in_respond[4]),
@@ -563,7 +572,8 @@ module nsh_classifier
   );
 
   nsh_dispatch_stage #(
-    .LANE (2'd1)
+    .LANE (2'd1),
+    .PIPE (3'd5)
   ) u_dispatch5 (
     .clk          (core_clk),
     .scan_en      (scan_en),
@@ -576,8 +586,7 @@ module nsh_classifier
     .command_tag  (head_tag[0]),
     .command_data (head_data[0]),
     .send         (send[5]),
-    .token        (token),
-    .respond      (respond[5]),
+    .token        (column_token[1]),
     .in_valid     (in_valid[5]),
     .in_token     (in_token[5]),
     .in_respond   (in_respond[5]),
@@ -589,7 +598,8 @@ module nsh_classifier
   );
 
   nsh_dispatch_stage #(
-    .LANE (2'd2)
+    .LANE (2'd2),
+    .PIPE (3'd6)
   ) u_dispatch6 (
     .clk          (core_clk),
     .scan_en      (scan_en),
@@ -599,11 +609,10 @@ module nsh_classifier
     .lane_last    (head_last[2]),
     .lane_tag     (head_tag[2]),
     .lane_data    (head_data[2]),
-    .command_tag  (head_tag[0]),
-    .command_data (head_data[0]),
+    .command_tag  (east_tag),
+    .command_data (east_data),
     .send         (send[6]),
-    .token        (token),
-    .respond      (respond[6]),
+    .token        (column_token[2]),
     .in_valid     (in_valid[6]),
     .in_token     (in_token[6]),
     .in_respond   (in_respond[6]),
@@ -615,7 +624,8 @@ module nsh_classifier
   );
 
   nsh_dispatch_stage #(
-    .LANE (2'd3)
+    .LANE (2'd3),
+    .PIPE (3'd7)
   ) u_dispatch7 (
     .clk          (core_clk),
     .scan_en      (scan_en),
@@ -625,11 +635,10 @@ module nsh_classifier
     .lane_last    (head_last[3]),
     .lane_tag     (head_tag[3]),
     .lane_data    (head_data[3]),
-    .command_tag  (head_tag[0]),
-    .command_data (head_data[0]),
+    .command_tag  (east_tag),
+    .command_data (east_data),
     .send         (send[7]),
-    .token        (token),
-    .respond      (respond[7]),
+    .token        (column_token[3]),
     .in_valid     (in_valid[7]),
     .in_token     (in_token[7]),
     .in_respond   (in_respond[7]),

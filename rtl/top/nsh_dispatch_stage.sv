@@ -1,7 +1,8 @@
 module nsh_dispatch_stage
   import nsh_pkg::*;
 #(
-  parameter logic [1:0] LANE = 2'd0
+  parameter logic [1:0] LANE = 2'd0,
+  parameter logic [2:0] PIPE = 3'd0
 ) (
   input  logic                 clk,
   input  logic                 scan_en,
@@ -16,7 +17,6 @@ module nsh_dispatch_stage
   input  logic [FLIT_BITS-1:0] command_data,
   input  logic                 send,
   input  logic                 token,
-  input  logic                 respond,
 
   output logic                 in_valid,
   output logic                 in_token,
@@ -29,9 +29,13 @@ module nsh_dispatch_stage
 );
 
   logic load;
+  logic respond;
   logic data_clk;
 
   assign load = send | token;
+
+  // a read answers from the addressed pipe, a write from pipe 0
+  assign respond = command_data[FLIT_BITS-65 -: 8] == OP_READ ? command_data[FLIT_BITS-78 -: 3] == PIPE : PIPE == 3'd0;
 
   // control
   always_ff @(posedge clk) begin

@@ -7,8 +7,6 @@ module nsh_dispatcher
   input  logic [LANES-1:0]     head_valid,
   input  logic [LANES-1:0]     head_last,
   input  logic                 head_config,
-  input  logic [7:0]           head_opcode,
-  input  logic [2:0]           head_pipe,
 
   input  logic [LANES-1:1]     port_valid,
   input  logic                 config_start,
@@ -16,8 +14,7 @@ module nsh_dispatcher
   output logic [PIPES-1:0]     send,
   output logic [LANES-1:0]     pop,
   output logic [LANES-1:0]     pop_counted,
-  output logic                 token,
-  output logic [PIPES-1:0]     respond,
+  output logic [LANES-1:0]     column_token,
   output logic                 hold
 );
 
@@ -28,12 +25,15 @@ module nsh_dispatcher
   logic [LANES-1:0] target;
   logic [LANES-1:0] head_flit;
   logic [PIPES-1:0] pipe_ready;
+  logic [PIPES-1:0] pipe_ready_next;
   logic [LANES-1:1] lane_quiet;
-  logic             drained_q;
+  logic             token;
+  logic             token_next;
+  logic             token_q;
+  logic [LANES-1:0] column_token_q;
   logic [1:0]       pending_q;
   logic [1:0]       pending_next;
   logic             hold_q;
-  logic [2:0]       respond_index;
 
   // pipe pacing below 16 slots
   if (FLIT_PERIOD > 1) begin : g_pace
@@ -41,6 +41,7 @@ module nsh_dispatcher
 
     for (genvar p = 0; p < PIPES; p++) begin : g_pipe
       assign pipe_ready[p] = wait_q[p] == 2'd0;
+      assign pipe_ready_next[p] = ~send[p] & ~token & wait_q[p] <= 2'd1;
 
       always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -64,6 +65,7 @@ module nsh_dispatcher
     end
   end else begin : g_no_pace
     assign pipe_ready = '1;
+    assign pipe_ready_next = '1;
     assign next_select = ~lane_select_q;
   end
 
@@ -89,18 +91,24 @@ module nsh_dispatcher
   assign head_flit[LANES-1:1] = head_valid[LANES-1:1];
 
   // token drain: lanes 1 to 3 with nothing buffered and no packet streaming, so their last flits have gone.
-  // A lane stays so for the next cycle, apart from a new first flit that then follows the token, so the
-  // test is registered.
+  // A lane stays so for the next cycle, apart from a new first flit that then follows the token. The token
+  // is decided a cycle ahead and registered, with one more copy for each pipe column, so that it reaches
+  // the dispatch stages' clock-gate enables from nearby registers.
   assign lane_quiet = ~port_valid & ~head_valid[LANES-1:1] & ~lane_open_q[LANES-1:1];
-  assign token = head_valid[0] & head_config & drained_q & (&pipe_ready);
+  assign token_next = head_valid[0] & head_config & ~token & (&lane_quiet) & (&pipe_ready_next);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      drained_q <= 1'b0;
+      token_q <= 1'b0;
+      column_token_q <= '0;
     end else begin
-      drained_q <= &lane_quiet;
+      token_q <= token_next;
+      column_token_q <= {LANES{token_next}};
     end
   end
+
+  assign token = token_q;
+  assign column_token = column_token_q;
 
   assign pop = {pop_counted[LANES-1:1], pop_counted[0] | token};
 
@@ -125,12 +133,5 @@ module nsh_dispatcher
   end
 
   assign hold = hold_q;
-
-  // responding pipe: the addressed one for a read, pipe 0 otherwise
-  assign respond_index = head_opcode == OP_READ ? head_pipe : 3'd0;
-
-  for (genvar p = 0; p < PIPES; p++) begin : g_respond
-    assign respond[p] = respond_index == 3'(p);
-  end
 
 endmodule
