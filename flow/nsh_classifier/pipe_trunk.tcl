@@ -112,13 +112,18 @@ foreach iterm [$root_net getITerms] {
   }
 }
 set trunk_root [get_pins pipe_trunk_root/A]
+# A delay cell moves the offset by about 28 ps, so it can step over the window and the
+# loop would then alternate between the trees. It stops at a change of side within 20 ps.
+set last_side ""
 for {set added 0} {$added < 40} {incr added} {
   estimate_parasitics -placement
   set offset [expr {[mean_arrival $top_pins] - [mean_arrival $pipe_pins]}]
   utl::info FLW 864 [format "top registers %.1f ps after the pipe pins, against %.1f ps" $offset $port_latency]
-  if {abs($offset - $port_latency) < 12.0} {
+  set side [expr {$offset > $port_latency ? "late" : "early"}]
+  if {abs($offset - $port_latency) < 12.0 || ($side ne $last_side && $last_side ne "" && abs($offset - $port_latency) < 20.0)} {
     break
   }
+  set last_side $side
   if {$offset > $port_latency} {
     set load $trunk_root
   } else {
