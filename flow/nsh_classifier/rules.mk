@@ -16,7 +16,7 @@ TOP_DONT_USE = $(PIPE_DONT_USE)
 
 TOP_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) TOP_BUILD=$(abspath $(TOP_BUILD)) \
-  PIPE_VIEW_DIR=$(abspath $(PIPE_BUILD)/views) PIPE_GDS=$(abspath $(PIPE_BUILD)/final.gds) NUM_CORES=$(TOP_THREADS) $(LAYOUT_FLOW_VARIABLES) \
+  PIPE_VIEW_DIR=$(abspath $(PIPE_BUILD)/views) PIPE_GDS=$(abspath $(PIPE_BUILD)/final.gds) NUM_CORES=$(TOP_THREADS) $(LAYOUT_FLOW_VARIABLES) $(TOP_LAYOUT_FLOW_VARIABLES) \
   SDC_FILE=$(abspath $(TOP_SDC)) FLOW_SDC_FILE=$(abspath $(TOP_SDC)) \
   AGED_LIB_FILES='$(abspath $(AGED_LIB_FILES))' DONT_USE_CELLS='$(TOP_DONT_USE)'
 
@@ -44,7 +44,7 @@ $(TOP_BUILD)/synth.v: $(TOP_KEYS)/synth.key
 TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) $(addprefix flow/nsh_classifier/,geometry.tcl pins.tcl \
   floorplan.tcl pdn.tcl parasitics.tcl) flow/common/scan_swap.tcl
 
-$(TOP_KEYS)/floorplan.key: private KEY_TEXT = $(LAYOUT_FLOW_VARIABLES) $(TOP_THREADS) $(TOP_DONT_USE)
+$(TOP_KEYS)/floorplan.key: private KEY_TEXT = $(LAYOUT_FLOW_VARIABLES) $(TOP_LAYOUT_FLOW_VARIABLES) $(TOP_THREADS) $(TOP_DONT_USE)
 $(TOP_KEYS)/floorplan.key: $(TOP_KEYS)/synth.key $(TOP_FLOORPLAN_INPUTS) $(TOP_PIPE_VIEWS) tools/tools.mk FORCE
 	$(update-key)
 
