@@ -79,7 +79,7 @@ Top
    * - dispatcher
      - assigns each packet of lane N to whichever of pipes N and N+4 is free, streams its flits one a cycle, and sends tokens to all eight pipes in a cycle with no flit once every started packet has finished
    * - collector
-     - merges the eight pipes' results onto the four result streams
+     - merges the results onto the four result streams: lane 0 from all eight pipes (configuration reads answer from any pipe), lanes 1 to 3 from their own two pipes
    * - bus stages
      - two 1,025-bit register stages on ``buf_clk``
    * - reset and clock wrappers
@@ -174,6 +174,8 @@ Each lane's port registers, the fan-in of its ready and the channel's lane reset
 
 The configuration token is decided a cycle ahead and registered in the dispatcher, with one copy for each pipe column, so that each dispatch stage's clock-gate enable comes from a register nearby. The command's first flit reaches the stages of columns 0 and 1 from lane 0's FIFO head, beside them at channel A's head, and the stages of columns 2 and 3 from a copy register that loads while the command waits at that head. Each dispatch stage decodes from the command whether its pipe answers. The token therefore goes no earlier than the command's second cycle at the head. That cycle overlaps the drain of packets in progress, which already takes a registered cycle, so the longest wait of a command is unchanged. At the lane-channel layout the token's paths from lane 0's FIFO head to the stages of column 3, up to 750 um, missed setup by up to 113.1 ps at ``SS_aged`` (sign-off run 4 of the top), and clock-gate enables are clocked about 190 ps ahead of their registers.
 
+The merge of lanes 1 to 3 takes only the lane's own two pipes, since a pipe carries only its lane's packets and lane 0's commands. With every pipe merged into every stream, as at freeze, each pipe's result register drew towards the spine's centre between the two channel heads, and the paths from pipes 0, 3, 4 and 7 into their result registers missed setup by up to 36.3 ps at ``SS_aged``. Lane 0's merge still takes all eight pipes, so the result registers of columns 2 and 3 keep a path to channel A's head for configuration reads.
+
 The spine carries the bus (1,025 wires) from the west to the east edge, one lane at most in any cross-section between a channel head and its column's ports, the result streams between the pipes' ports and the channel heads, and the configuration tokens (about 180 wires) and read results (about 80) between lane 0's channel head and all eight pipes, about 860 um at most. That is under 2,500 horizontal wires against about 3,300 on M4 and M6 at 75%. The bus, the tokens and the read results are the long ones, and at 0.72 ps/um on M4 an 860 um token path would take about 760 ps, so they are meant for M6 (0.44 ps/um); the lanes and the local result wires take M4. A corridor on M6 along the spine's centre line is kept for the clock trunks.
 
 The two bus stages are placed from the three segments' budgets. The constraints give the outside 45% of the 800 ps period at each port, which leaves 440 ps from the pin to the first stage and from the second stage to the pin, and the whole period between the stages. Less about 60 ps for clock-to-output, setup and uncertainty, the middle segment has about 740 ps, which at the M4 rate of 0.72 ps/um covers about 1,000 um, so each stage must stand at least about 95 um from its edge. The first stage's clock gate takes its enable from ``pb_in_valid`` and is clocked about 200 ps ahead of the stage's flops, which leaves the enable about 170 ps of wire, 230 um at the M4 rate or 380 um at the M6 rate. The stages stand at 17% and 83% of the die width (about 200 um and 984 um from the west edge), inside both bounds and clear of the lane channels' heads and feet (272 to 328 um and 856 to 912 um), where 1,048 lane wires turn into the spine. The 784 um between them take about 565 ps at the M4 rate. The bus is repaired with a wire model between M4's and M6's, and the buffer clock reaches both stages within its 40 ps port skew.
@@ -208,4 +210,4 @@ Threshold flavours: LVT for flops and clock buffers, SLVT only where timing need
 RTL freeze
 ----------
 
-The RTL is frozen at commit ec9a607. At freeze the pipe's die and core are 267.57 x 168.21 um, and the top's die was 1,100.16 x 486.00 um. The lane channels (review row A2) widened the top to 1,183.68 x 486.00 um with a core of 1,183.68 x 483.84 um; the RTL is unchanged by it. After freeze an RTL change needs a reason from a report, a review row or a failing test, and is recorded with the run that called for it. Two such changes were made after the lane channels: a lane and a result reset synchroniser for each channel, and the registered configuration token with the command copy for columns 2 and 3, both described above with the runs that called for them.
+The RTL is frozen at commit ec9a607. At freeze the pipe's die and core are 267.57 x 168.21 um, and the top's die was 1,100.16 x 486.00 um. The lane channels (review row A2) widened the top to 1,183.68 x 486.00 um with a core of 1,183.68 x 483.84 um; the RTL is unchanged by it. After freeze an RTL change needs a reason from a report, a review row or a failing test, and is recorded with the run that called for it. Three such changes were made after the lane channels: a lane and a result reset synchroniser for each channel, the registered configuration token with the command copy for columns 2 and 3, and the merge of lanes 1 to 3 from their own pipes, each described above with the runs that called for it.

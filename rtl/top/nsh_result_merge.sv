@@ -25,8 +25,14 @@ module nsh_result_merge
     logic [ACTION_BITS-1:0] action_next;
     logic [TAG_BITS-1:0]    tag_next;
 
+    // Pipe p takes flits from lane p mod 4 alone, and tokens as lane 0, so lanes 1 to 3
+    // merge only their own two pipes. The results then stay beside their lane's channel.
     for (genvar p = 0; p < PIPES; p++) begin : g_select
-      assign select[p] = pipe_valid[p][n];
+      if (n == 0 || p % LANES == n) begin : g_source
+        assign select[p] = pipe_valid[p][n];
+      end else begin : g_none
+        assign select[p] = 1'b0;
+      end
     end
 
     always_comb begin
