@@ -43,6 +43,9 @@ export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_post.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 export SETUP_SLACK_MARGIN ?= 0
+# repair aims 20% under the 100 ps transition limit: the flow's estimate read about 10 ps low
+# against extraction at sign-off
+export SLEW_MARGIN = 20
 export HOLD_SLACK_MARGIN ?= 20
 
 # clock tree: the stock tree for the top's registers, the trunk up the channel through the island,

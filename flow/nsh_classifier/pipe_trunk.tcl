@@ -4,6 +4,8 @@ set block [ord::get_db_block]
 set spine_y [expr {($::plan::spine_low + $::plan::spine_high) / 2.0}]
 set trunk_cell BUFx16f_ASAP7_75t_L
 set delay_cell BUFx4_ASAP7_75t_L
+# the root of the top's tree drives its first branches over some 80 um, which a BUFx4 leaves at 143 ps
+set root_delay_cell BUFx16f_ASAP7_75t_L
 
 proc trunk_buffer {name master x y input} {
   set block [ord::get_db_block]
@@ -131,7 +133,8 @@ for {set added 0} {$added < 40} {incr added} {
   }
   set load_net [get_nets -of_objects [lindex $load 0]]
   set location [list [expr {[::plan::channel_centre 1] + 2.0 + 1.5 * $added}] [expr {$spine_y - 3.0}]]
-  insert_buffer -buffer_cell $delay_cell -net $load_net -load_pins $load -location $location \
+  set cell [expr {$offset > $port_latency ? $delay_cell : $root_delay_cell}]
+  insert_buffer -buffer_cell $cell -net $load_net -load_pins $load -location $location \
     -buffer_name core_clk_delay_${added}_ -net_name core_clk_delay_${added}_
   set load [get_pins core_clk_delay_${added}_*/A]
   if {$offset > $port_latency} {

@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] geometry.tcl]
 set block [ord::get_db_block]
 
+# the layout tools' own settings for the top, where the tools file gives them
+if {[info exists ::env(LAYOUT_SETTINGS_TCL)]} {
+  source $::env(LAYOUT_SETTINGS_TCL)
+}
+
 # The regions have done their work in global placement. Left in, they would keep repair
 # buffers out of the south strip and the bus stages, since no new cell joins a group.
 foreach group [$block getGroups] {

@@ -1,3 +1,8 @@
+# the layout tools' own settings for the top, where the tools file gives them
+if {[info exists ::env(LAYOUT_SETTINGS_TCL)]} {
+  source $::env(LAYOUT_SETTINGS_TCL)
+}
+
 source [file join [file dirname [info script]] geometry.tcl]
 
 # M6 along the spine's centre line is kept mostly free of signals between the outer pipe

@@ -45,7 +45,8 @@ TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) $(addprefix flow/nsh_classifier/,geometry.t
   floorplan.tcl pdn.tcl parasitics.tcl) flow/common/scan_swap.tcl
 
 $(TOP_KEYS)/floorplan.key: private KEY_TEXT = $(LAYOUT_FLOW_VARIABLES) $(TOP_LAYOUT_FLOW_VARIABLES) $(TOP_THREADS) $(TOP_DONT_USE)
-$(TOP_KEYS)/floorplan.key: $(TOP_KEYS)/synth.key $(TOP_FLOORPLAN_INPUTS) $(TOP_PIPE_VIEWS) tools/tools.mk FORCE
+$(TOP_KEYS)/floorplan.key: $(TOP_KEYS)/synth.key $(TOP_FLOORPLAN_INPUTS) $(TOP_PIPE_VIEWS) tools/tools.mk \
+  $(TOP_LAYOUT_SETTINGS) FORCE
 	$(update-key)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_KEYS)/floorplan.key | $(TOP_BUILD)/synth.v
