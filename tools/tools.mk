@@ -14,6 +14,10 @@ synthesize = mkdir -p $(8) && \
 LAYOUT_EXE ?= $(shell command -v laypnr)
 LAYOUT_FLOW_VARIABLES = OPENROAD_EXE=$(LAYOUT_EXE)
 
+# the top's own settings of laypnr, sourced by the top's placement and routing hooks
+TOP_LAYOUT_SETTINGS := tools/layout_top.tcl
+TOP_LAYOUT_FLOW_VARIABLES = LAYOUT_SETTINGS_TCL=$(abspath $(TOP_LAYOUT_SETTINGS))
+
 # equivalence of each level's last netlist to the RTL, by eqcheck
 PIPE_LAST_NETLIST ?= build/nsh_pipe/orfs/results/asap7/nsh_pipe/base/6_final.v
 TOP_LAST_NETLIST ?= build/nsh_classifier/orfs/results/asap7/nsh_classifier/base/6_final.v
