@@ -31,18 +31,18 @@ nsh_classifier_ci: nsh_classifier_place nsh_classifier_cts nsh_classifier_route 
 
 # own checks of the placed floorplans and of equivalence
 .PHONY: check-floorplan-pipe check-floorplan-top
-check-floorplan-pipe:
+check-floorplan-pipe: nsh_pipe_place
 	bash checks/floorplan_check.sh nsh_pipe $(BUILD)/nsh_pipe/placed.def
 
-check-floorplan-top:
+check-floorplan-top: nsh_classifier_place
 	bash checks/floorplan_check.sh nsh_classifier $(BUILD)/nsh_classifier/placed.def
 
 # own checks of the routed layouts: trunk layers, SLVT share, utilisation
 .PHONY: check-layout-pipe check-layout-top test-layout
-check-layout-pipe:
+check-layout-pipe: nsh_pipe_final
 	bash checks/layout_figures.sh nsh_pipe $(BUILD)/nsh_pipe/final.def
 
-check-layout-top:
+check-layout-top: nsh_classifier_final
 	bash checks/layout_figures.sh nsh_classifier $(BUILD)/nsh_classifier/final.def
 
 test-layout:
