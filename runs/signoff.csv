@@ -1,8 +1,8 @@
 name,figure,value
 nsh_classifier,bench_flits_per_cycle,4
 nsh_classifier,bench_latency_cycles,18
-nsh_classifier,bench_window_end_ns,1359.2
-nsh_classifier,bench_window_start_ns,324.8
+nsh_classifier,bench_window_end_ns,1492.3
+nsh_classifier,bench_window_start_ns,457.9
 nsh_classifier,cell_area_um2,18691.6
 nsh_classifier,core_area_um2,532293
 nsh_classifier,die_area_um2,534678
@@ -18,8 +18,8 @@ nsh_classifier,timed_endpoints,76332
 nsh_classifier,wire_length_um,3.21167e+06
 nsh_pipe,bench_flits_per_cycle,4
 nsh_pipe,bench_latency_cycles,18
-nsh_pipe,bench_window_end_ns,1359.2
-nsh_pipe,bench_window_start_ns,324.8
+nsh_pipe,bench_window_end_ns,1492.3
+nsh_pipe,bench_window_start_ns,457.9
 nsh_pipe,cell_area_um2,6577.62
 nsh_pipe,core_area_um2,38704.1
 nsh_pipe,die_area_um2,45007.9
