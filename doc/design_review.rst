@@ -126,7 +126,7 @@ The plan was reviewed before design work by readers who had no part in it and we
      - The plan put the bus on M6 and M7, but M7 is vertical. Lane 0's configuration tokens (about 180 wires) and the read results (about 80) cross up to 860 um of spine from channel A's head to column 3; on M4 at 0.72 ps/um that takes about 760 ps against 690 ps. The ``pb_in_valid`` enable meets only at the M6 rate.
      - serious
      - The plan's spine budget now counts the tokens and read results and sends the long wires (bus, tokens, read results) to M6 and the lanes to M4, and the bus is repaired with a wire model between M4's and M6's. No register is added, since the RTL is frozen; the token and read paths are judged at placement and global routing.
-     - sign-off run 4 of the top: setup -113.1 ps from lane 0's FIFO head to the dispatch stages of columns 2 and 3, open; a trial that moved the FIFO to the spine's centre and one that held long nets to M5 to M7 are in the record of the lane channels
+     - sign-off run 4 of the top: setup -113.1 ps from lane 0's FIFO head to the dispatch stages of columns 2 and 3; a trial that moved the FIFO to the spine's centre and one that held long nets to M5 to M7 are in the record of the lane channels. After freeze the token was registered for each pipe column and the command copied for columns 2 and 3 (commit 9a1534b), and lanes 1 to 3 merge only their own pipes (commit 8401aa7): sign-off's slack check on the layout of commit e10abde reads -3.5 ps on two endpoints, pipe 3's read results to lane 0's merge, in the record of the top's setup and transition closure
    * - C3
      - The drop derivation covered only the M5 straps between M8 feeds (2.6 mV, 0.37%). The bumps, M9, M8 and the stacks carry 1.78 A, and the pipes' stacks had no cut count.
      - serious

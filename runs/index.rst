@@ -156,5 +156,25 @@ Each row is a run that decided something. Slack is at ``SS_aged`` for setup and 
      - 0
      - 575,268 (die)
      - nsh_classifier_channels.rst
+   * - top flows 17 to 23 and slack checks
+     - ``nsh_classifier``
+     - registered token, balancing, area price and transition margin, routed; ``--only slack,electrical`` on each
+     - -100.2 to -13.6 (sign-off); -52.8 to -18.8 (flow, routed)
+     - -11,560 to -40 (sign-off)
+     - -2.3 to +12.3
+     -
+     - 0
+     -
+     - nsh_classifier_closure.rst
+   * - top flow 24 and slack check
+     - ``nsh_classifier``
+     - commit e10abde, routed; ``--only slack,electrical``
+     - -3.5 (sign-off); -4.8 (flow, routed)
+     - -7 (sign-off)
+     - met
+     - 757 tracks at the end of global routing
+     - 0
+     - 20,692 (cells)
+     - nsh_classifier_closure.rst
 
 Sign-off figures are also in ``runs/signoff.csv``, written by ``signoff run --record``.
