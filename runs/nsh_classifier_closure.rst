@@ -81,6 +81,8 @@ Trial layouts, each built from the committed RTL of the round and the settings n
      - met
      - 36, 120.6 ps
 
+A later trial on the kept layout's commit, repair 35% under the transition limit with 10 ps of setup margin, left 15 pins over (worst 115.8 ps) but missed setup by 30.5 ps on the east bus stage's clock-gate enable (17 endpoints) and hold by 2.9 ps at FF on a lane 0 input; it was not taken.
+
 Trial G was not taken. A trial with the tools' sign-off aim (``set_signoff_aim``) was stopped at global routing, where its repair read -581 ps on the east bus stage's clock-gate enable over 16,499 endpoints; the cause was not found. A trial with wide late nets alone was not completed.
 
 The remaining setup paths carry pipe 3's configuration read results to lane 0's merge at channel A's head, about 700 um. With every pipe merged into every stream, each pipe's result register stood between the two channel heads (pipe 0's at x = 463 um, its pipe port at 138 um and channel A at 296 um), and the paths from pipes 0, 3, 4 and 7 into them missed. Commit 8401aa7 merges lanes 1 to 3 from their own two pipes only (Design plan, Floorplan).
