@@ -21,7 +21,7 @@ Outlines
      - 1,183.68 x 486.00 um, core 1,183.68 x 483.84 um (from y = 1.08 um)
      - the top's floorplan settings
 
-Every sign-off run recorded so far was made on the earlier top outline of 1,100.16 x 486.00 um (534,678 um2 in whole sign-off run 3 of the top, commit f1672bb). The wider outline carries the lane channels described in the Design plan (Floorplan) and has not yet been through a recorded run.
+The top's outline carries the lane channels described in the Design plan (Floorplan). Both outlines were judged in the release run of release 1.0 (Release 1.0, Verdicts), where the top's die area of 575,268 um2 met its goal of 590,000 um2 and the pipe's 45,007.9 um2 met 45,050 um2.
 
 Pins
 ----
@@ -116,9 +116,9 @@ Both clocks enter at the middle of the top's south edge on M5 and climb the cloc
      - 300 ps, 8 ps
      - scan shift
 
-The block's insertion budget from ``core_clk`` to any flop is 650 ps, 360 ps of it in the top and 250 ps in the pipe (Design plan, Clocks). The pipe's tree measured 237 ps of mean latency at its port registers with 31 ps of skew in the pipe's second whole sign-off run (First layout of the pipe, Sign-off, second whole run); this is the newest run record that gives the figure. No run record gives the top's insertion delay from ``core_clk`` to its flops, so chip clock-tree synthesis has no measured figure for the block yet. The top's timing views are written from the routed database with propagated clocks and no source latency, so the insertion inside the block is carried in the views' arcs.
+The block's insertion budget from ``core_clk`` to any flop is 650 ps, 360 ps of it in the top and 250 ps in the pipe (Design plan, Clocks). The pipe's tree measured 237 ps of mean latency at its port registers with 31 ps of skew in the pipe's second whole sign-off run (First layout of the pipe, Sign-off, second whole run), on a layout whose DEF the release run rebuilt unchanged. In the release run's flat timing at ``SS_aged`` (Release 1.0, Own checks), ``core_clk`` reaches the block's flops between 416.1 and 655.0 ps after the pin and the latest SRAM clock pin at 714.5 ps; this is the latency that the block presents to chip clock-tree synthesis, and it misses the 650 ps budget. The top's timing views are written from the routed database with propagated clocks and no source latency, so the insertion inside the block is carried in the views' arcs.
 
-The top's port registers of ``core_clk`` were spread 73.6 ps about their mean arrival against 34.5 ps, and those of ``buf_clk`` 40.6 ps against 40 ps, in whole sign-off run 3 of the top (Whole sign-off run 3 of the top, Verdict).
+In the release run the top's port registers of both clocks lay within their limits about their mean arrival (34.5 ps for ``core_clk``, 40 ps for ``buf_clk``; sign-off's clocks check, 16 of 16 items).
 
 Port budgets
 ------------
@@ -163,14 +163,14 @@ Port budgets are shares of the clock period, counted from the mean clock arrival
 
 Inside the top, every pipe port is registered on both sides of the boundary, and the pipe is built with half the period on each side of every port (both modes).
 
-In whole sign-off run 3 of the top, the worst port path was ``scan_out[59]`` at -1.8 ps in the functional mode at ``SS_aged`` (Whole sign-off run 3 of the top, Verdict).
+In the release run every port path of the top met its budget in both modes at ``SS_aged`` and ``FF``; its two setup misses lie between internal registers (Release 1.0, Verdicts).
 
 Supplies and bumps
 ------------------
 
 The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 0.7 V. The pipe's grid is M1 and M2 rails, M5 straps 0.12 um wide every 5.4 um, and the M6 straps that are its pins. At the top, M1 and M2 rails are fed from M5 straps every 10.8 um in the strips, channels and spine, and the M8 straps (1.6 um wide, 10.8 um pitch) and the M9 straps carry the supply across the die. Each pipe's M6 straps are joined to M9 by stacks as wide as each M9 strap, since no signal runs over a pipe.
 
-The bumps stand on the M9 straps in two interleaved 50 um grids. A VDD bump is at x = 29.2 + 50 i um with its pad from y = 10 + 50 j um, and a VSS bump is offset 25 um in both directions. The drop analysis feeds each bump at three points 8 um apart along its strap, under a 16 um pad. The bump list holds 210 VDD and 189 VSS bumps. It was generated for the earlier 1,100.16 um outline, so the easternmost bump column is at x = 1,079.2 um (VDD) and 1,054.2 um (VSS).
+The bumps stand on the M9 straps in two interleaved 50 um grids. A VDD bump is at x = 29.2 + 50 i um with its pad from y = 10 + 50 j um, and a VSS bump is offset 25 um in both directions. The drop analysis feeds each bump at three points 8 um apart along its strap, under a 16 um pad. The bump list holds 229 VDD and 206 VSS bumps for the present outline; the easternmost bump columns are at x = 1,129.2 um (VDD) and 1,154.2 um (VSS).
 
 The static drop limit of 3% a rail is shared between the levels: 1.0% in the pipe and 2.0% at the top, because the drops add.
 
@@ -183,18 +183,18 @@ The static drop limit of 3% a rail is shared between the levels: 1.0% in the pip
      - run
    * - ``nsh_pipe``
      - 1.0%
-     - 0.97%, 0.87%
-     - the pipe's whole sign-off run 3, commit bf177a8 (First layout of the pipe, Run 3)
+     - 0.96% (worse rail)
+     - release run (Release 1.0, Verdicts)
    * - ``nsh_classifier``
      - 2.0%
-     - 11.9%, 14.1%, with each pipe's current drawn at the centres of its strap pins
-     - whole sign-off run 3 of the top, commit f1672bb (Whole sign-off run 3 of the top, Verdict)
+     - 12.05%, 12.34%, with each pipe's current drawn at the centres of its strap pins
+     - release run (Release 1.0, Verdicts)
    * - ``nsh_classifier``
      - 2.0%
-     - 4.10%, 9.16%, with each pipe's current drawn along its straps
-     - the own drop check on the layout of whole run 3 (Whole sign-off run 3 of the top, The drop)
+     - 5.30%, 4.06%, with each pipe's current drawn along its straps
+     - ``make check-ir-top`` in the release run (Release 1.0, Own checks)
 
-The power behind these figures is 136.2 mW a pipe in the pipe's whole sign-off run 3 (commit bf177a8, in the recorded sign-off figures), of which the SRAMs took 118 mW in its run 2 (First layout of the pipe, Sign-off, second whole run), and 1,246.4 mW for the whole block in whole sign-off run 3 of the top, which takes 136.4 mW a pipe (First routed top and its sign-off runs, Trials and run 2). The top's drop is open on both analyses.
+The power behind these figures is 134.6 mW a pipe in the pipe's sign-off of the release run, of which the SRAMs took 118 mW in its run 2 (First layout of the pipe, Sign-off, second whole run), and 1,238.4 mW for the whole block in the top's sign-off of the release run. The top's drop is open on both analyses.
 
 Reset
 -----
@@ -236,7 +236,7 @@ The scan flops are the library's ``SDFH`` flops, swapped in after the floorplan 
      - ``buf_clk``
      - the flops of the two bus stages
 
-In operation ``scan_en`` and ``scan_mode`` are static at 0, and the functional mode holds them there by case analysis. In the shift mode both are 1 and both clocks run at 10 ns. At the top's first placement, the 88 chains each stayed on one clock and the longest held 837 of the top's flops (First placement of the top, commit b776351), against a plan of at most about 1,000 flops a chain (Design plan, Test). No run record gives the length of the pipe's chains, or the length of a top chain through a pipe.
+In operation ``scan_en`` and ``scan_mode`` are static at 0, and the functional mode holds them there by case analysis. In the shift mode both are 1 and both clocks run at 10 ns. In the release run's floorplan and scan checks (Release 1.0, Own checks), the pipe's eight chains held 825 to 830 flops and the top's 88 chains 511 to 838 of the top's own flops, each on one clock, against a plan of at most about 1,000 flops a chain (Design plan, Test). A top chain through a pipe adds that pipe chain's flops; the scan shift check shifted every chain end to end (4,270 cycles at the top).
 
 Routing layers and keep-outs
 ----------------------------

@@ -176,5 +176,15 @@ Each row is a run that decided something. Slack is at ``SS_aged`` for setup and 
      - 0
      - 20,692 (cells)
      - nsh_classifier_closure.rst
+   * - release 1.0
+     - both
+     - ``make -k signoff`` from a clean clone of commit 99f0e0b: GDS, whole run of each level, own checks; ``make handoff``
+     - pipe +27.3, top -3.5 (sign-off)
+     - top -6.8 (sign-off)
+     - pipe +12.4, top met
+     -
+     - 0
+     - 575,268 (die)
+     - release_1_0.rst
 
 Sign-off figures are also in ``runs/signoff.csv``, written by ``signoff run --record``.

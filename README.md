@@ -6,41 +6,51 @@
 
 The routed top (`build/nsh_classifier/final.png`, scaled to 1,400 pixels): the south and north rows of four pipes (shown by their abstracts), the spine between them, the lanes climbing the two lane channels from their feet on the south edge and the results leaving at the channels' heads on the north edge (M7, pink), and the bus entering west and leaving east along the spine (M6, blue). No signal runs over a pipe.
 
-**Status: not signed off.** The pipe has SIGNOFF PASS (whole sign-off run 4 of the pipe, 29 checks, on the layout rebuilt at commit 1342a97). The top's floorplan changed this round: the lanes and results no longer cross the pipes but climb two buffered lane channels, and the pipes get a clock trunk of their own (runs/nsh_classifier_channels.rst). Sign-off run 4 of the top judged that layout with every check but the DRC deck and the function checks; LVS, routing, levels and the die-area goal passed; it left setup (configuration tokens across the spine, the bus), transition on 8 pins, and the static drop open, and its timing audit ran out of time; run again alone with more time, clocks, sdc, constrained and exceptions passed, the port-register skew included. In that layout the eight flops of the new reset synchronisers had been swapped to scan flops, a fault of the scan keep-out pattern that is fixed in commit ca26413 and not yet re-signed. Every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit ec9a607, with one later change for the lane channels (commit 5634383).
+**Status: not signed off.** Release 1.0 (below) was built by one `make -k signoff` from a clean checkout of commit 99f0e0b. The pipe has SIGNOFF PASS (28 checks). The top does not: setup misses by 3.5 ps on two endpoints, 36 data pins exceed 100 ps of transition by up to 20.6 ps, and sign-off's static drop reads 12% at the pipes' centres; the DRC deck finds 821 markers of M7.W.2 at the pipes' supply stacks, and the record check fails because runs/signoff.csv still holds the top's figures of whole run 3 on the old floorplan. Every miss stands in `signoff/pending` with its figure and cause, and the record of each deciding run is in [runs/](runs/index.rst).
 
 ## Targets and measured results
 
+Unless a row says otherwise, a figure comes from the release run: `make -k signoff` on an empty build folder at commit 99f0e0b (runs/release_1_0.rst).
+
 | target | limit | measured | run |
 |---|---|---|---|
-| latency, last header flit to result | 20 cycles | 18 cycles | bench `+test=latency`, commit 0ad71d6 |
-| throughput, four lanes back to back | 3.8 flits a cycle | 4.0 | bench `+test=workload`, commit 0ad71d6 |
-| mutants caught | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 at both levels | signoff --only mutants, commit 1f22b25 |
-| coverage of lines and branches | 90% | passed at both levels | CI, commit bf177a8 |
-| pipe sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, die 45,007.9 um2 against the 45,050 um2 goal | whole sign-off run 4 of the pipe, commit 1342a97 |
-| pipe setup and hold slack, SS_aged and FF, OCV | 0 ps | setup +27.3 ps, hold +12.4 ps (estimate: SRAM paths) | whole sign-off run 3 of the pipe, commit bf177a8 |
-| pipe clock latency and skew | 250 ps of the 650 ps | 237 ps mean at the port registers, skew 30 ps | whole sign-off run 3 of the pipe, commit bf177a8 |
-| pipe static IR drop | 1.0% | 0.97% VDD, 0.87% VSS (estimate on assumed SRAM power) | whole sign-off run 3 of the pipe, commit bf177a8 |
-| top setup slack, SS_aged | 0 ps | -113.1 ps, 1,178 endpoints: configuration tokens to column 3 (837), the bus between its stages (-56.5 ps, 78) | sign-off run 4 of the top (all but DRC and the function checks), commit 1342a97 |
-| top hold slack, FF | 0 ps | -1.7 ps on one pipe input | sign-off run 4 of the top (all but DRC and the function checks), commit 1342a97 |
-| transition, data pins | 100 ps | 105.9 ps, 8 pins over (whole run 3: 288 ps on the pipe crossings, 1,224 pins) | sign-off run 4 of the top (all but DRC and the function checks), commit 1342a97 |
-| port-register skew, both clocks | 34.5 ps core_clk, 40 ps buf_clk | met: clocks 16 of 17, sdc, constrained and exceptions pass (old floorplan: 73.6 ps) | `signoff run --only clocks,sdc,constrained,exceptions` on the layout of sign-off run 4, patience 6, commit 992ff72 |
-| top static IR drop | 2.0% | 12.06% VDD, 12.35% VSS, at the pipes' centres, where the analysis draws each pipe's current at the centres of its strap pins | sign-off run 4 of the top (all but DRC and the function checks), commit 1342a97 |
-| top static IR drop, pipes' current along their straps | 2.0% | 6.05% VDD at the spine's south edge beside channel A's head, 4.52% VSS at a port buffer at channel A's foot | `make check-ir-top` on the layout of sign-off run 4, commit 1342a97 |
-| top DRC | no class beyond a stock block's | not run on the lane-channel layout (whole run 3 of the old floorplan: V6.S.1-2-3, 4,929 markers, since given a cut pitch) | whole sign-off run 3 of the top, commit f1672bb |
-| insertion delay, core_clk to any flop, flat | 650 ps | 794.8 ps to the latest flop, 854.3 ps to the latest SRAM clock pin (old floorplan: 805.5 ps) | `make check-flat-timing` on the layout of sign-off run 4 of the top, commit 1dac9ce |
-| skew across the pipe boundary, flat | 60 ps | 86.5 ps (SS_aged), 56.9 ps (FF) (old floorplan: 137.0 and 85.4 ps) | `make check-flat-timing` on the layout of sign-off run 4 of the top, commit 1dac9ce |
-| flat setup and hold, both levels together | 0 ps | setup -87.41 ps (func, SS_aged), hold met (+7.82 ps at FF) (old floorplan: -48.3 and -10.8 ps) | `make check-flat-timing` on the layout of sign-off run 4 of the top, commit 1dac9ce |
-| clock-trunk wire on the named layers | 95% | pipe 98.1% on M5-M6 (commit 7dcce1b); top 96.9% on M6-M7 | `make check-layout-top` on the lane-channel trial layout (build/top_chan), commit be77ccf |
-| SLVT share | 35% of instances | pipe 9.3% (commit 7dcce1b); top 30.0% | `make check-layout-top` on the lane-channel trial layout (build/top_chan), commit be77ccf |
-| pipe cells (synthesized) | 72,000 planned | 28,370 | runs/synthesis_slots.rst |
-| top die area | 590,000 um2 | 575,268 um2 (1,183.68 x 486.00 um) | sign-off run 4 of the top (all but DRC and the function checks), commit 1342a97 |
-| top cells of its own (synthesized) | 64,000 planned | 38,050 | runs/nsh_classifier_placement.rst, commit b776351 |
+| latency, last header flit to result | 20 cycles | 18 cycles | release run, bench |
+| throughput, four lanes back to back | 3.8 flits a cycle | 4.0 | release run, bench |
+| mutants | the command's thresholds | passed at both levels; survivors listed in runs/release_1_0.rst | release run, mutants |
+| coverage of lines and branches | 90% | passed at both levels | release run, coverage |
+| pipe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; die 45,007.9 um2 against the 45,050 um2 goal | release run |
+| pipe setup and hold slack, SS_aged and FF, OCV | 0 ps | setup +27.3 ps, hold +12.4 ps (estimate: SRAM paths) | release run |
+| pipe static IR drop | 1.0% | 0.96% (6.75 mV; estimate on assumed SRAM power) | release run |
+| top setup slack, SS_aged | 0 ps | -3.5 ps on 2 endpoints, pipe 3's read results to lane 0's merge (sign-off run 4: -113.1 ps on 1,178) | release run |
+| top hold slack, SS_aged and FF | 0 ps | +6.0 ps | release run |
+| transition, data pins, SS_aged | 100 ps | 120.6 ps, 36 pins over, in the spine beside the FIFOs of lanes 1 to 3 | release run |
+| port-register skew, both clocks | 34.5 ps core_clk, 40 ps buf_clk | met (clocks 16 of 16) | release run |
+| top static IR drop | 2.0% | 12.05% VDD, 12.34% VSS at the pipes' centres, where the analysis draws each pipe's current at the centres of its strap pins | release run |
+| top static IR drop, pipes' current along their straps | 2.0% | 5.30% VDD at the repeaters where channel A's lanes turn into the spine, 4.06% VSS at a port buffer at channel A's foot (sign-off run 4's layout: 6.05% and 4.52%) | release run, `make check-ir-top` |
+| top DRC | no class beyond a stock block's | 821 markers of M7.W.2 at the pipes' M6-to-M9 supply stacks, whose M7 landings take the full 1.6 um of an M9 strap; V6.S.1-2-3 of whole run 3 is gone (deck on 1,167 of 5,831 windows) | release run |
+| top LVS, routing, equivalence, gate-level simulation | pass | pass | release run |
+| insertion delay, core_clk to any flop, flat | 650 ps | 714.5 ps to the latest SRAM clock pin, 655.0 ps to the latest flop (sign-off run 4's layout: 854.3 and 794.8 ps) | release run, `make check-flat-timing` |
+| skew across the pipe boundary, flat | 60 ps | 56.7 ps (SS_aged), 32.6 ps (FF) | release run, `make check-flat-timing` |
+| flat setup and hold, both levels together | 0 ps | setup -13.55 ps on 17 endpoints (func, SS_aged): a lane input and scan hops; hold met (+11.98 ps at FF) | release run, `make check-flat-timing` |
+| clock-trunk wire on the named layers | 95% | pipe 98.1% on M5-M6, top 97.0% on M6-M7 | release run, `make check-layout-pipe`, `make check-layout-top` |
+| SLVT share | 35% of instances | pipe 9.3%, top 31.0% | release run, `make check-layout-pipe`, `make check-layout-top` |
+| top die area | 590,000 um2 | 575,268 um2 (1,183.68 x 486.00 um) | release run, goals |
+| pipe cells (synthesized) | 72,000 planned | 28,424 | release run |
+| top cells of its own (synthesized) | 64,000 planned | 36,626 | release run |
 
 Figures from a sign-off run rest on the SRAMs' single typical timing view, scaled for the aged corner, and are estimates for paths through the SRAMs. Figures of the top rest on the pipe's abstract and timing views.
 
+## Release 1.0
+
+Release 1.0 is commit 99f0e0b. `make -k signoff` was run once on a clean clone of it with an empty build folder: both levels from RTL to GDS, a whole sign-off run of each, then the own checks (`-k` so that the own checks run although the top's sign-off fails). The pipe passed and the top did not, so `signoff run --release` was not run, and the top is released from this routed layout as it stands. The hand-off views were then built from the same build folder by `make handoff`. The run, its verdicts and the comparison with this README are recorded in [runs/release_1_0.rst](runs/release_1_0.rst). Every deliverable is in the repository or built by make: RTL and testbench (`rtl/`, `tb/`, `model/`), constraints by mode (`constraints/`), synthesis, scan, floorplan, power grid, placement, clock tree and routing scripts (`flow/`, `tools/`), sign-off configuration (`signoff/`), documents (`doc/`), records (`runs/`), own checks (`checks/`, `tests/`) and the Makefile with the hand-off views. There is no ECO stage yet: the last violations were not fixed on the routed database.
+
 ## RTL freeze
 
-The RTL is frozen at commit ec9a607. At freeze the pipe's die and core outline are 267.57 x 168.21 um (45,008 um2; sign-off counts 38,704 um2 of rows as its core area), and the top's die was 1,100.16 x 486.00 um. The lane channels widened the top to 1,183.68 x 486.00 um (575,268 um2) with a core of 1,183.68 x 483.84 um. After freeze an RTL change needs a reason from a report, a review row or a failing test. One has been made: commit 5634383 gives each lane channel its own lane and result reset synchronisers, because the shared result synchroniser's path to `res0_valid` took 503 ps against 324 ps at the first placement of the channels.
+The RTL is frozen at commit ec9a607. At freeze the pipe's die and core outline are 267.57 x 168.21 um (45,008 um2; sign-off counts 38,704 um2 of rows as its core area), and the top's die was 1,100.16 x 486.00 um. The lane channels widened the top to 1,183.68 x 486.00 um (575,268 um2) with a core of 1,183.68 x 483.84 um. After freeze an RTL change needs a reason from a report, a review row or a failing test. Three have been made, each with its function checks passed (lock, design, bench, coverage, mutants):
+
+- commit 5634383 gives each lane channel its own lane and result reset synchronisers, because the shared result synchroniser's path to `res0_valid` took 503 ps against 324 ps at the first placement of the channels;
+- commit 9a1534b registers the configuration token a cycle ahead, one copy for each pipe column, copies the command for columns 2 and 3, and lets each dispatch stage decode its responder, because the token's paths across the spine missed setup by up to 113.1 ps in sign-off run 4 of the top. A command now goes to the pipes no earlier than its second cycle at lane 0's head;
+- commit 8401aa7 merges lanes 1 to 3 from their own two pipes only, because the all-to-all merge drew every pipe's result register to the spine's centre (runs/nsh_classifier_closure.rst).
 
 ## Building and testing
 
@@ -56,7 +66,7 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts with the 
 | `make check-flat-timing` | flat timing of the routed top with each pipe's netlist and parasitics, both modes, SS_aged and FF, with insertion delay and boundary skew (about 8 minutes and 25 GB; outside CI) |
 | `make own-checks` | every own check: reset simulation, equivalence, floorplan and scan, layout figures, scan shift, flat timing and the top's drop with the pipes' current spread |
 | `make model` | the two protocol models of dispatch, credits, token drain and collector (outside CI) |
-| `make signoff` | every level from a clean checkout to GDS, then a whole sign-off run of each and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, then a whole sign-off run of each and the project's own checks; `make -k signoff` goes on to the own checks where a level fails |
 | `signoff run signoff/nsh_pipe.toml` | a whole sign-off run of the pipe (about 25 minutes) |
 | `signoff run signoff/nsh_classifier.toml` | a whole sign-off run of the top (2 hours 37 minutes at -j 11 alone on the old floorplan, two hours of it in the DRC deck; up to 30 GB) |
 | `signoff run signoff/nsh_classifier.toml -D layout=build/FOLDER --only slack` | sign-off checks on a trial layout built with `make TOP_BUILD=build/FOLDER` |
@@ -73,14 +83,14 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts with the 
 
 ## Open items
 
-Every check that does not pass yet is listed in `signoff/pending` with its reason and figure. The main ones:
+Every check that does not pass stands in `signoff/pending` with its reason and figure. From the release run:
 
-- Setup at the top (-113.1 ps). Lane 0's FIFO head sends the configuration tokens to all eight dispatch stages, up to 750 um across the spine (review row C2). Moving the FIFO to the spine's centre moved the miss to lane 0's own clock-gate enables (-118.8 ps in a trial). The dispatch and FIFO stages are clock-gated, and their gates are clocked ahead of their registers, which costs each enable path about 130 ps. A register stage on the token path, or enables registered near their gates, is the next step; both change the RTL.
-- The bus between its stages (-56.5 ps) and the first stage's enable from `pb_in_valid` (-3.1 ps), review rows A3 and C5.
-- The top's clock tree reaches its registers at about 700 ps: every ungated register is padded to the clock-gated ones. Flat timing on the lane-channel layout gives 794.8 ps of insertion to the latest flop and 854.3 ps to the latest SRAM, and 86.5 ps of boundary skew at SS_aged; flat hold now passes.
-- Static drop at the top (review rows A4, C3): sign-off reads 12.1% on VDD and 12.3% on VSS at the pipes' centres; with the pipes' current drawn along their straps (`make check-ir-top`) the worst is 6.05% on VDD at the spine's south edge beside channel A's head, where the lane repeaters stand. VSS reads 4.52% at a port buffer at channel A's foot.
-- DRC was not run on the lane-channel layout; the M5-to-M8 stacks now have the cut pitch that V6.S.1-2-3 asked for.
-- Transition on 8 pins at up to 105.9 ps.
-- The pipe's internal clock tree reaches its latest sinks at 310 to 331 ps against the plan's 250 ps. A trial (runs/nsh_pipe_clock_tree.rst) reached 251.8 ps but broke the clock slew limit on the SRAM feeds, and was not taken.
+- Setup at the top, -3.5 ps on two endpoints: pipe 3's result register to lane 0's merge at channel A's head, about 700 um, which carries configuration read results. Lane 0's merge takes all eight pipes.
+- Transition on 36 data pins at up to 120.6 ps, in the spine's south half beside the FIFOs of lanes 1 to 3. They read nearly the same at FF, so wire length sets them. A trial with repair 35% under the limit left 15 pins but lost 30.5 ps of setup on the bus (runs/nsh_classifier_closure.rst).
+- DRC: M7.W.2 at the pipes' supply stacks (821 markers). The stacks from the pipes' M6 pins to the M9 straps take the strap's full 1.6 um, so their M7 landings are wider than the 640 nm that M7 allows across. Narrower stacks, or several narrow ones under each strap, are the fix; that needs a new layout and a whole run.
+- Static drop: sign-off reads 12.05% on VDD and 12.34% on VSS at the pipes' centres, where it draws each pipe's current at the centres of its strap pins. With the current drawn along the straps (`make check-ir-top`) the top's own grid reads 5.30% on VDD among the repeaters at channel A's head and 4.06% on VSS at a port buffer at its foot. The sign-off figure can become a 'tool:' row only once the own check passes.
+- Flat insertion delay 714.5 ps against 650 ps: the pipe pins are reached through the island, the mouth and nine BUFx16f on each 516 um branch of the pipe trunk, and the pipes' own trees reach their SRAMs about 300 ps after the pin. Flat setup misses by 13.55 ps on a lane input and on scan hops timed in func.
+- Record: runs/signoff.csv holds the top's figures of whole run 3 on the old floorplan (die 534,678 um2). A whole run with `--record` on the final layout renews them.
+- Mutants: three survivors, listed in runs/release_1_0.rst. Two are equivalent at the top's ports; the pipe's survivor in the hop logic of the TLV walker needs a better test.
+- There is no ECO stage yet for the last violations on the routed database.
 - The interface document states that no lane starts a packet while a configuration command waits; the RTL lets a lane start one in the two cycles after a one-flit configuration packet's flit, while its registered ready falls. The testbench does not check this case.
-- The own checks `check-flat-timing` and `check-ir-top` fail with their misses listed under own keys in `signoff/pending`.
