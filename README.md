@@ -67,8 +67,8 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts with the 
 | `make own-checks` | every own check: reset simulation, equivalence, floorplan and scan, layout figures, scan shift, flat timing and the top's drop with the pipes' current spread |
 | `make model` | the two protocol models of dispatch, credits, token drain and collector (outside CI) |
 | `make signoff` | every level from a clean checkout to GDS, then a whole sign-off run of each and the project's own checks; `make -k signoff` goes on to the own checks where a level fails |
-| `signoff run signoff/nsh_pipe.toml` | a whole sign-off run of the pipe (about 25 minutes) |
-| `signoff run signoff/nsh_classifier.toml` | a whole sign-off run of the top (2 hours 37 minutes at -j 11 alone on the old floorplan, two hours of it in the DRC deck; up to 30 GB) |
+| `signoff run signoff/nsh_pipe.toml` | a whole sign-off run of the pipe (about 13 minutes on ten cores in the release run) |
+| `signoff run signoff/nsh_classifier.toml` | a whole sign-off run of the top (1 hour 41 minutes on ten cores in the release run, the DRC deck last to finish) |
 | `signoff run signoff/nsh_classifier.toml -D layout=build/FOLDER --only slack` | sign-off checks on a trial layout built with `make TOP_BUILD=build/FOLDER` |
 
 `build/` holds everything that is built; a stage is redone only when the content of its inputs changes.
