@@ -24,11 +24,10 @@ The loop that puts the top's registers the pipe's ``min_clock_tree_path`` (207.6
     [INFO FLW-0864] top registers 222.5 ps after the pipe pins, against 207.6 ps
     (and so on, 40 cells)
 
-It now stops at a change of side within 20 ps (commit a6f22bf). Its first cell at the root of the top's tree was a BUFx4 driving the tree's first branches, which sign-off read at 143.1 ps of transition; that cell is now a BUFx16f (commit 82174b4), and the final layout balanced in two cells::
+It now stops at a change of side within 20 ps (commit a6f22bf). Its first cell at the root of the top's tree was a BUFx4 driving the tree's first branches, which sign-off read at 143.1 ps of transition; that cell is now a BUFx16f (commit 82174b4), and the final layout balanced in two cells, with the top's registers at 557.5 to 568.6 ps in the tree builder's estimate::
 
     [INFO FLW-0864] top registers 181.0 ps after the pipe pins, against 207.6 ps
     [INFO FLW-0864] top registers 214.7 ps after the pipe pins, against 207.6 ps
-    [INFO CTS-0901]  Latency 557.5 - 568.6 ps, skew 11.0 ps, largest slew at a register 38.5 ps, wire 29837 um
 
 Repair
 ------
@@ -83,7 +82,7 @@ Trial layouts, each built from the committed RTL of the round and the settings n
 
 A later trial on the kept layout's commit, repair 35% under the transition limit with 10 ps of setup margin, left 15 pins over (worst 115.8 ps) but missed setup by 30.5 ps on the east bus stage's clock-gate enable (17 endpoints) and hold by 2.9 ps at FF on a lane 0 input; it was not taken.
 
-Trial G was not taken. A trial with the tools' sign-off aim (``set_signoff_aim``) was stopped at global routing, where its repair read -581 ps on the east bus stage's clock-gate enable over 16,499 endpoints; the cause was not found. A trial with wide late nets alone was not completed.
+Trial G was not taken. A trial with the router's own aim at sign-off's timing model was stopped at global routing, where its repair read -581 ps on the east bus stage's clock-gate enable over 16,499 endpoints; the cause was not found. A trial with wide late nets alone was not completed.
 
 The remaining setup paths carry pipe 3's configuration read results to lane 0's merge at channel A's head, about 700 um. With every pipe merged into every stream, each pipe's result register stood between the two channel heads (pipe 0's at x = 463 um, its pipe port at 138 um and channel A at 296 um), and the paths from pipes 0, 3, 4 and 7 into them missed. Commit 8401aa7 merges lanes 1 to 3 from their own two pipes only (Design plan, Floorplan).
 
