@@ -126,18 +126,19 @@ for {set added 0} {$added < 40} {incr added} {
     break
   }
   set last_side $side
-  if {$offset > $port_latency} {
+  if {$side eq "late"} {
     set load $trunk_root
+    set cell $delay_cell
   } else {
     set load $tree_root
+    set cell $root_delay_cell
   }
   set load_net [get_nets -of_objects [lindex $load 0]]
   set location [list [expr {[::plan::channel_centre 1] + 2.0 + 1.5 * $added}] [expr {$spine_y - 3.0}]]
-  set cell [expr {$offset > $port_latency ? $delay_cell : $root_delay_cell}]
   insert_buffer -buffer_cell $cell -net $load_net -load_pins $load -location $location \
     -buffer_name core_clk_delay_${added}_ -net_name core_clk_delay_${added}_
   set load [get_pins core_clk_delay_${added}_*/A]
-  if {$offset > $port_latency} {
+  if {$side eq "late"} {
     set trunk_root $load
   } else {
     set tree_root $load
