@@ -14,29 +14,29 @@ Unless a row says otherwise, a figure comes from the release run: `make -k signo
 
 | target | limit | measured | run |
 |---|---|---|---|
-| latency, last header flit to result | 20 cycles | 18 cycles | release run, bench |
-| throughput, four lanes back to back | 3.8 flits a cycle | 4.0 | release run, bench |
-| mutants | the command's thresholds | passed at both levels; survivors listed in runs/release_1_0.rst | release run, mutants |
-| coverage of lines and branches | 90% | passed at both levels | release run, coverage |
-| pipe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; die 45,007.9 um2 against the 45,050 um2 goal | release run |
-| pipe setup and hold slack, SS_aged and FF, OCV | 0 ps | setup +27.3 ps, hold +12.4 ps (estimate: SRAM paths) | release run |
-| pipe static IR drop | 1.0% | 0.96% (6.75 mV; estimate on assumed SRAM power) | release run |
-| top setup slack, SS_aged | 0 ps | -3.5 ps on 2 endpoints, pipe 3's read results to lane 0's merge (sign-off run 4: -113.1 ps on 1,178) | release run |
-| top hold slack, SS_aged and FF | 0 ps | +6.0 ps | release run |
-| transition, data pins, SS_aged | 100 ps | 120.6 ps, 36 pins over, in the spine beside the FIFOs of lanes 1 to 3 | release run |
-| port-register skew, both clocks | 34.5 ps core_clk, 40 ps buf_clk | met (clocks 16 of 16) | release run |
-| top static IR drop | 2.0% | 12.05% VDD, 12.34% VSS at the pipes' centres, where the analysis draws each pipe's current at the centres of its strap pins | release run |
-| top static IR drop, pipes' current along their straps | 2.0% | 5.30% VDD at the repeaters where channel A's lanes turn into the spine, 4.06% VSS at a port buffer at channel A's foot (sign-off run 4's layout: 6.05% and 4.52%) | release run, `make check-ir-top` |
-| top DRC | no class beyond a stock block's | 821 markers of M7.W.2 at the pipes' M6-to-M9 supply stacks, whose M7 landings take the full 1.6 um of an M9 strap; V6.S.1-2-3 of whole run 3 is gone (deck on 1,167 of 5,831 windows) | release run |
-| top LVS, routing, equivalence, gate-level simulation | pass | pass | release run |
-| insertion delay, core_clk to any flop, flat | 650 ps | 714.5 ps to the latest SRAM clock pin, 655.0 ps to the latest flop (sign-off run 4's layout: 854.3 and 794.8 ps) | release run, `make check-flat-timing` |
-| skew across the pipe boundary, flat | 60 ps | 56.7 ps (SS_aged), 32.6 ps (FF) | release run, `make check-flat-timing` |
-| flat setup and hold, both levels together | 0 ps | setup -13.55 ps on 17 endpoints (func, SS_aged): a lane input and scan hops; hold met (+11.98 ps at FF) | release run, `make check-flat-timing` |
-| clock-trunk wire on the named layers | 95% | pipe 98.1% on M5-M6, top 97.0% on M6-M7 | release run, `make check-layout-pipe`, `make check-layout-top` |
-| SLVT share | 35% of instances | pipe 9.3%, top 31.0% | release run, `make check-layout-pipe`, `make check-layout-top` |
-| top die area | 590,000 um2 | 575,268 um2 (1,183.68 x 486.00 um) | release run, goals |
-| pipe cells (synthesized) | 72,000 planned | 28,424 | release run |
-| top cells of its own (synthesized) | 64,000 planned | 36,626 | release run |
+| latency, last header flit to result | 20 cycles | 18 cycles | release run (commit 99f0e0b), bench |
+| throughput, four lanes back to back | 3.8 flits a cycle | 4.0 | release run (commit 99f0e0b), bench |
+| mutants | the command's thresholds | passed at both levels; survivors listed in runs/release_1_0.rst | release run (commit 99f0e0b), mutants |
+| coverage of lines and branches | 90% | passed at both levels | release run (commit 99f0e0b), coverage |
+| pipe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; die 45,007.9 um2 against the 45,050 um2 goal | release run, commit 99f0e0b |
+| pipe setup and hold slack, SS_aged and FF, OCV | 0 ps | setup +27.3 ps, hold +12.4 ps (estimate: SRAM paths) | release run, commit 99f0e0b |
+| pipe static IR drop | 1.0% | 0.96% (6.75 mV; estimate on assumed SRAM power) | release run, commit 99f0e0b |
+| top setup slack, SS_aged | 0 ps | -3.5 ps on 2 endpoints, pipe 3's read results to lane 0's merge (sign-off run 4: -113.1 ps on 1,178) | release run, commit 99f0e0b |
+| top hold slack, SS_aged and FF | 0 ps | +6.0 ps | release run, commit 99f0e0b |
+| transition, data pins, SS_aged | 100 ps | 120.6 ps, 36 pins over, in the spine beside the FIFOs of lanes 1 to 3 | release run, commit 99f0e0b |
+| port-register skew, both clocks | 34.5 ps core_clk, 40 ps buf_clk | met (clocks 16 of 16) | release run, commit 99f0e0b |
+| top static IR drop | 2.0% | 12.05% VDD, 12.34% VSS at the pipes' centres, where the analysis draws each pipe's current at the centres of its strap pins | release run, commit 99f0e0b |
+| top static IR drop, pipes' current along their straps | 2.0% | 5.30% VDD at the repeaters where channel A's lanes turn into the spine, 4.06% VSS at a port buffer at channel A's foot (sign-off run 4's layout: 6.05% and 4.52%) | release run (commit 99f0e0b), `make check-ir-top` |
+| top DRC | no class beyond a stock block's | 821 markers of M7.W.2 at the pipes' M6-to-M9 supply stacks, whose M7 landings take the full 1.6 um of an M9 strap; V6.S.1-2-3 of whole run 3 is gone (deck on 1,167 of 5,831 windows) | release run, commit 99f0e0b |
+| top LVS, routing, equivalence, gate-level simulation | pass | pass | release run, commit 99f0e0b |
+| insertion delay, core_clk to any flop, flat | 650 ps | 714.5 ps to the latest SRAM clock pin, 655.0 ps to the latest flop (sign-off run 4's layout: 854.3 and 794.8 ps) | release run (commit 99f0e0b), `make check-flat-timing` |
+| skew across the pipe boundary, flat | 60 ps | 56.7 ps (SS_aged), 32.6 ps (FF) | release run (commit 99f0e0b), `make check-flat-timing` |
+| flat setup and hold, both levels together | 0 ps | setup -13.55 ps on 17 endpoints (func, SS_aged): a lane input and scan hops; hold met (+11.98 ps at FF) | release run (commit 99f0e0b), `make check-flat-timing` |
+| clock-trunk wire on the named layers | 95% | pipe 98.1% on M5-M6, top 97.0% on M6-M7 | release run (commit 99f0e0b), `make check-layout-pipe`, `make check-layout-top` |
+| SLVT share | 35% of instances | pipe 9.3%, top 31.0% | release run (commit 99f0e0b), `make check-layout-pipe`, `make check-layout-top` |
+| top die area | 590,000 um2 | 575,268 um2 (1,183.68 x 486.00 um) | release run (commit 99f0e0b), goals |
+| pipe cells (synthesized) | 72,000 planned | 28,424 | release run, commit 99f0e0b |
+| top cells of its own (synthesized) | 64,000 planned | 36,626 | release run, commit 99f0e0b |
 
 Figures from a sign-off run rest on the SRAMs' single typical timing view, scaled for the aged corner, and are estimates for paths through the SRAMs. Figures of the top rest on the pipe's abstract and timing views.
 
