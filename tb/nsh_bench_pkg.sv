@@ -1515,11 +1515,33 @@ package nsh_bench_pkg;
       send_directed(2);
     endtask
 
+    // every slot pair that the walker's second doubling step joins, with four starts from entry to land in
+    // flit 1 and an odd exit. early's key shows a walker that drops the low exit bit and enters flit 2 a slot
+    // too soon.
+    function void exit_chains(plan_c p, nsh_tables t, ref packet_c batch [$]);
+      for (int entry = 0; entry + 4 < FLIT_SLOTS; entry++) begin
+        for (int land = entry + 4; land < FLIT_SLOTS; land++) begin
+          packet_c x;
+          packet_c early;
+          bit shown;
+          shown = 1'b0;
+          for (int tries = 0; tries < 20 && !shown; tries++) begin
+            x = exit_packet(p, entry, land, FLIT_SLOTS + 1 + 2 * random_range(0, 7), early);
+            shown = t.key(x.header(), x.flits) != t.key(early.header(), early.flits);
+          end
+          if (!shown) begin
+            fail($sformatf("no exit chain from slot %0d to %0d whose key shows an early entry", entry, land));
+          end
+          batch.push_back(x);
+        end
+      end
+    endfunction
+
     // random tlv chains, each packet with a rule for its exact key, and every packet through every pipe
     task test_tlv_chains();
       watchdog_cycles = 40000;
       bring_up();
-      for (int round = 0; round < CHAIN_ROUNDS; round++) begin
+      for (int round = 0; round <= CHAIN_ROUNDS; round++) begin
         plan_c p;
         nsh_tables t;
         packet_c batch [$];
@@ -1537,16 +1559,22 @@ package nsh_bench_pkg;
           order.push_back(r);
         end
         shuffle(order);
-        for (int i = 0; i < CHAIN_PACKETS; i++) begin
-          packet_c x;
+
+        // the directed round comes last, so that the random rounds keep their packets
+        if (round < CHAIN_ROUNDS) begin
+          for (int i = 0; i < CHAIN_PACKETS; i++) begin
+            batch.push_back(chain_packet(p));
+          end
+        end else begin
+          exit_chains(p, t, batch);
+        end
+        foreach (batch[i]) begin
           bit [KEY_BITS-1:0] key;
-          x = chain_packet(p);
-          key = t.key(x.header(), x.flits);
+          key = t.key(batch[i].header(), batch[i].flits);
           if (!seen.exists(key)) begin
             seen[key] = 1'b1;
             p.exact_rule(order[seen.size() - 1], key);
           end
-          batch.push_back(x);
         end
         program_tables(p);
 

@@ -603,6 +603,20 @@ package nsh_stimulus_pkg;
     text = $sformatf("%0d alone", slots[0]);
   endfunction
 
+  function automatic packet_c chain_header(int length_field);
+    packet_c p;
+    bit [23:0] spi;
+    p = new((4 * length_field + FLIT_BYTES - 1) / FLIT_BYTES);
+    p.set_length(length_field);
+    p.set_md(2, 4'h0);
+    do begin
+      spi = {random_letter(), random_letter(), random_letter()};
+    end while (spi == CONFIG_SPI);
+    p.set_spi(spi);
+    p.label = "tlv chain";
+    return p;
+  endfunction
+
   // four flits of starts, entering each flit at a random slot, now and then skipping one
   function automatic packet_c chain_packet(plan_c plan);
     packet_c p;
@@ -611,21 +625,11 @@ package nsh_stimulus_pkg;
     int flit;
     int starts [$];
     int slots [$];
-    int places [$];
-    bit [23:0] ids [$];
-    bit [23:0] spi;
     string text;
 
     length_field = chance(85) ? 63 : random_range(3, 62);
     length = 4 * length_field;
-    p = new((length + FLIT_BYTES - 1) / FLIT_BYTES);
-    p.set_length(length_field);
-    p.set_md(2, 4'h0);
-    do begin
-      spi = {random_letter(), random_letter(), random_letter()};
-    end while (spi == CONFIG_SPI);
-    p.set_spi(spi);
-    p.label = "tlv chain";
+    p = chain_header(length_field);
 
     flit_starts(2, slots, text);
     flit = 0;
@@ -646,8 +650,14 @@ package nsh_stimulus_pkg;
     while (starts.size() > 1 && 4 * starts[starts.size() - 2] >= length) begin
       void'(starts.pop_back());
     end
+    chain_body(p, plan, starts);
+    return p;
+  endfunction
 
-    // most pairs once, at random places in the chain, so that a lost or false start anywhere shows
+  // most pairs once, at random places in the chain, so that a lost or false start anywhere shows
+  function automatic void chain_body(packet_c p, plan_c plan, int starts [$]);
+    int places [$];
+    bit [23:0] ids [$];
     for (int i = 0; i + 1 < starts.size(); i++) begin
       ids.push_back(chance(10) ? plan.pair[random_range(0, PAIRS - 1)][23:0] : stranger(plan));
       places.push_back(i);
@@ -666,6 +676,67 @@ package nsh_stimulus_pkg;
         put_forged(p, plan, w);
       end
     end
+  endfunction
+
+  // a chain that enters flit 1 at slot entry, is at slot land four starts later, and leaves the flit within
+  // four more starts at exit, counted from the start of flit 1. early is the same packet with the last tlv
+  // of flit 1 one word shorter: that tlv matches no pair, so only where flit 2 is entered differs.
+  function automatic packet_c exit_packet(plan_c plan, int entry, int land, int exit, output packet_c early);
+    packet_c p;
+    int starts [$];
+    int slots [$];
+    bit used [FLIT_SLOTS];
+    bit [23:0] id;
+    int length_field;
+    int last;
+    int room;
+    string text;
+
+    length_field = 63;
+    p = chain_header(length_field);
+    flit_starts(2, slots, text);
+    foreach (slots[i]) begin
+      starts.push_back(slots[i]);
+    end
+
+    // flit 1
+    for (int i = 0; i < FLIT_SLOTS; i++) begin
+      used[i] = (i == entry || i == land);
+    end
+    pick_slots(entry, land, 3, used);
+    room = FLIT_SLOTS - 1 - land;
+    pick_slots(land, FLIT_SLOTS, random_range(0, (room < 3) ? room : 3), used);
+    for (int i = 0; i < FLIT_SLOTS; i++) begin
+      if (used[i]) begin
+        starts.push_back(FLIT_SLOTS + i);
+      end
+    end
+    last = starts[$];
+
+    // flits 2 and 3, and the first start after the header
+    flit_starts(exit - FLIT_SLOTS, slots, text);
+    foreach (slots[i]) begin
+      starts.push_back(2 * FLIT_SLOTS + slots[i]);
+    end
+    flit_starts(-1, slots, text);
+    foreach (slots[i]) begin
+      starts.push_back(3 * FLIT_SLOTS + slots[i]);
+    end
+    flit_starts(-1, slots, text);
+    starts.push_back(4 * FLIT_SLOTS + slots[0]);
+    while (starts.size() > 1 && starts[starts.size() - 2] >= length_field) begin
+      void'(starts.pop_back());
+    end
+    chain_body(p, plan, starts);
+
+    id = stranger(plan);
+    p.put16(4 * last, id[23:8]);
+    p.put(4 * last + 2, id[7:0]);
+    p.label = $sformatf("exit chain, flit 1 from %0d by 4 to %0d, out at %0d", entry, land, exit);
+
+    early = new(p.flits);
+    early.bytes = p.bytes;
+    early.put(4 * last + 3, {p.get(4 * last + 3)[7], 7'(4 * (FLIT_SLOTS + exit - last - 2))});
     return p;
   endfunction
 
