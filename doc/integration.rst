@@ -168,7 +168,7 @@ In the release run every port path of the top met its budget in both modes at ``
 Supplies and bumps
 ------------------
 
-The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 0.7 V. The pipe's grid is M1 and M2 rails, M5 straps 0.12 um wide every 5.4 um, and the M6 straps that are its pins. At the top, M1 and M2 rails are fed from M5 straps every 10.8 um in the strips, channels and spine, and the M8 straps (1.6 um wide, 10.8 um pitch) and the M9 straps carry the supply across the die. Each pipe's M6 straps are joined to M9 by stacks as wide as each M9 strap, since no signal runs over a pipe.
+The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 0.7 V. The pipe's grid is M1 and M2 rails, M5 straps 0.12 um wide every 5.4 um, and the M6 straps that are its pins. At the top, M1 and M2 rails are fed from M5 straps 0.216 um wide every 5.4 um in the strips, channels and spine, and the M8 straps (1.6 um wide, 10.8 um pitch) and the M9 straps carry the supply across the die. Each pipe's M6 straps are joined to M9 by a stack at each crossing with an M9 strap, two cuts wide, since the deck limits M7 to 640 nm across.
 
 The bumps stand on the M9 straps in two interleaved 50 um grids. A VDD bump is at x = 29.2 + 50 i um with its pad from y = 10 + 50 j um, and a VSS bump is offset 25 um in both directions. The drop analysis feeds each bump at three points 8 um apart along its strap, under a 16 um pad. The bump list holds 229 VDD and 206 VSS bumps for the present outline; the easternmost bump columns are at x = 1,129.2 um (VDD) and 1,154.2 um (VSS).
 

@@ -157,16 +157,16 @@ A lane channel is 48.08 um wide between the pipes' outlines, and its rows stop 2
      - 1,048
    * - vertical tracks, M5 at 48 nm and M7 at 64 nm (M3 is left to the repeaters' own wiring)
      - 36.5 per um
-   * - less the M5 supply pair (0.312 um in every 10.8 um), at the router's 75% of each layer
-     - 26.6 wires per um
+   * - less the M5 supply pair (0.504 um in every 5.4 um), at the router's 75% of each layer
+     - 25.9 wires per um
    * - width for 1,048 wires
-     - 39.4 um
+     - 40.5 um
    * - margin for the repeaters' via stacks, the clock branches and scan
-     - 8.7 um (18%)
+     - 7.6 um (16%)
    * - wires up the north half (two result streams of 81)
      - 162
 
-The lane pins sit at the channel's foot on the south edge, lane 0 (or 2) in its west half and lane 1 (or 3) in its east half. Pins take every second track of M5 (96 nm) and of M7 (128 nm), 18.2 pins per um, less the tracks under the M5 supply straps and their stacks, 17.6 pins per um, so the 1,048 pins need 59.4 um; the foot is 64 um wide and reaches 8 um under each neighbouring pipe, inside the south strip. The result pins sit at the channel's head on the north edge, on M5 every 240 nm, 39 um for the 162 pins.
+The lane pins sit at the channel's foot on the south edge, lane 0 (or 2) in its west half and lane 1 (or 3) in its east half. Pins take every second track of M5 (96 nm) and of M7 (128 nm), 18.2 pins per um, less the M5 tracks under the M5 supply pairs, 17.1 pins per um, so the 1,048 pins need 61.4 um; the foot is 64 um wide and reaches 8 um under each neighbouring pipe, inside the south strip. The result pins sit at the channel's head on the north edge, on M5 every 240 nm, 39 um for the 162 pins.
 
 Repeaters hold the data transition to 100 ps at ``SS_aged``. From the aged Liberty, a BUFx4 driving 100 um of M5 (17.7 fF with the next input) gives about 62 ps at its output and 74 ps at the far end, and about 72 ps of delay, 0.72 ps/um. A BUFx8 driving 150 um of M7 or M6 gives about 64 ps at the far end and 0.44 ps/um; at 200 um it reaches 98 ps, too close to the limit. The lane path from the port register at the channel foot to the lane FIFO at the channel head is about 190 um, two or three repeaters and about 150 ps of the 690 ps cycle. The lane FIFOs sit in the spine at the channel heads, and the dispatch registers at each pipe's ports, up to 300 um further along the spine.
 
@@ -196,9 +196,9 @@ Power
 
 The pipe's grid is M1 and M2 rails, M5 straps across the whole pipe (over the SRAMs they also reach the M4 supply pins, and in the channels they leave vertical signal tracks), and M6 straps that are its supply pins. The top's grid is M8 and M9 straps fed from a bump array, joined to each pipe's M6 pins and to the top's own rows. The static IR-drop limit of 3% a rail is shared as 1.0% in the pipe and 2.0% at the top, because the drops of the two levels add.
 
-Each pipe draws 136.4 mW, about 195 mA at 0.7 V, taken from M9 to its M6 strap pins by stacks the full width of each M9 strap, with the V6 and V8 cuts at the pitches the deck allows. With no signal over the pipes, M7 there is free for them.
+Each pipe draws 136.4 mW, about 195 mA at 0.7 V, taken from M9 to its M6 strap pins by about 420 stacks a net, one at each crossing of an M9 strap and an M6 pin, with the V6 and V8 cuts at the pitches the deck allows. With no signal over the pipes, M7 there is free for them. The deck allows M7 no wider than 640 nm across, so each stack holds two columns of cuts and its M7 landing is 628 nm wide; at under 0.5 mA a stack, its drop is under 2 mV.
 
-The top's own cells draw about 155 mW (whole sign-off run 3 of the top), 221 mA. Their rows take it through M1 and M2 rails from M5 straps (0.12 um, 3.9 ohm/um) every 10.8 um a net, which are fed from the M8 straps every 10.8 um along their length by stacks, so no point of a rail or strap lies more than 5.4 um from a feed. The densest area is a lane channel's foot, with about 1,050 port buffers, 1,050 port registers and their repeaters, about 7 mW in 60 x 40 um, or 3 uW/um2. A 10.8 x 10.8 um tile there draws 0.5 mA, which drops I R L / 8 = 2.6 mV (0.37%) along its strap between two feeds. The grid of the strips, channels and spine is therefore the same 0.12 um M5 strap pitch as before; the previous hot spot, 2,096 crossing drivers of about 9 mW in eight rows of the south strip, is gone with the crossings.
+The top's own cells draw about 147 mW (release run of the top: 1,238.4 mW less the eight pipes), 210 mA. Their rows take it through M1 and M2 rails from M5 straps, which are fed from the M8 straps every 10.8 um along their length by stacks. The densest rows are not the lane channels' feet but the spine's south edge beside the lane FIFOs of lanes 1 to 3, where a 10.8 x 10.8 um tile draws up to 1.2 mA (about 10 uA/um2). With the first grid, M5 pairs of 0.12 um every 10.8 um fed by stacks of two cuts a layer, such a tile dropped 14 mV in its stack alone (V5 to V7 about 14 ohm), and the own drop check read 5.30% on VDD. The strips, channels and spine therefore have M5 pairs of 0.216 um (2.1 ohm/um) every 5.4 um a net, fed by stacks of five rows of cuts (about 5.6 ohm), the most that keep a stack's M6 landing under the deck's 640 nm. A stack then serves 5.4 x 10.8 um, at most 0.6 mA, which drops 3.4 mV in the stack and I R L / 8 = 1.7 mV along the strap between two feeds. The rows at the spine's south edge lie up to 9 um past the last VDD feed, which adds about 4.7 mV there. The rest is the M8 and M9 mesh, which carries the spine's current from the bumps: the own check, on the release layout with this grid drawn in, read 1.3% even beside a stack at the spine's south edge, and 2.35% on VDD and 2.54% on VSS at worst, against 2.0%. The pairs take 9.3% of the M5 tracks, which the channel table above allows for.
 
 Test
 ----

@@ -68,9 +68,12 @@ namespace eval ::plan {
     return [expr {$lane < 2 ? 0 : 2}]
   }
 
-  # the M5 supply pairs, one of which crosses the island beside the clock's path
+  # M8 straps every 10.8 um a net; M5 supply pairs at half that pitch, one of which
+  # crosses the island beside the clock's path
   variable strap_pitch 10.8
-  variable m5_strap_offset [expr {fmod([channel_centre 1] - 1.5, $strap_pitch)}]
+  variable m5_strap_pitch [expr {$strap_pitch / 2.0}]
+  variable m5_strap_width 0.216
+  variable m5_strap_offset [expr {fmod([channel_centre 1] - 1.5, $m5_strap_pitch)}]
 
   variable island_low [expr {$south_row + $pipe_height / 2.0 - $island_height / 2.0}]
   variable island_high [expr {$island_low + $island_height}]

@@ -77,7 +77,8 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # one M5 pair crosses the island, beside the clock's path up the channel
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $::plan::m5_strap_offset
+add_pdn_stripe -grid top -layer M5 -width $::plan::m5_strap_width -spacing 0.072 -pitch $::plan::m5_strap_pitch \
+  -offset $::plan::m5_strap_offset
 add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing [expr {$strap_pitch / 2.0 - $strap_width}] \
   -pitch $strap_pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing [expr {5.0 - $strap_width}] \
@@ -86,13 +87,15 @@ add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing [expr {5.0 - $st
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
-# Two by two cuts, so the stacks take few of the spine's M6 tracks. The cut pitch keeps
-# the V6 cuts 45 nm apart, as the deck wants; the default array puts them at 34 nm.
-add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -max_columns 2 -cut_pitch {0.34 0.114}
+# Five rows of cuts, so that the stacks' M6 landings stay under the deck's 640 nm limit
+# for M6. The cut pitch keeps the V6 cuts 45 nm apart, as the deck wants; the default
+# array puts them at 34 nm.
+add_pdn_connect -grid top -layers {M5 M8} -max_rows 5 -max_columns 2 -cut_pitch {0.34 0.114}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # pipes, joined from M9 to their M6 pins
 define_pdn_grid -macro -cells nsh_pipe -name pipes -voltage_domains CORE \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-# no signal runs over a pipe, so the stacks take the M9 straps' full width
-add_pdn_connect -grid pipes -layers {M6 M9} -cut_pitch {0.34 0.114}
+# Each stack holds two columns of cuts, so that its M7 landing is 628 nm across, under the
+# deck's 640 nm limit for M7. About 420 stacks a net join each pipe, under 0.5 mA each.
+add_pdn_connect -grid pipes -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2

@@ -28,15 +28,16 @@ proc place_row {names edge layer start pitch} {
 }
 
 # Lanes enter at the foot of their channel: lane 0 (2) in the west half, lane 1 (3) in the
-# east half, on every second M5 and M7 track. Tracks under the M5 supply straps stay free.
-proc track_positions {low high offset pitch} {
-  set strap_pitch $::plan::strap_pitch
+# east half, on every second M5 and M7 track. M5 tracks under the M5 supply straps stay free.
+proc track_positions {low high offset pitch {clear_straps 0}} {
+  set strap_pitch $::plan::m5_strap_pitch
   set strap_offset $::plan::m5_strap_offset
+  set pair [expr {2 * $::plan::m5_strap_width + 0.072}]
   set positions {}
   set position [expr {$offset + $pitch * ceil(($low - $offset) / $pitch)}]
   while {$position < $high} {
     set phase [expr {fmod($position - $strap_offset + $strap_pitch, $strap_pitch)}]
-    if {$phase > 0.45 && $phase < $strap_pitch - 0.1} {
+    if {!$clear_straps || ($phase > $pair + 0.1 && $phase < $strap_pitch - 0.1)} {
       lappend positions $position
     }
     set position [expr {$position + $pitch}]
@@ -56,7 +57,7 @@ foreach lane {0 1 2 3} {
     set high [expr {$centre + $::plan::foot_width / 2.0}]
   }
   set slots {}
-  foreach x [track_positions $low $high 0.012 0.096] {
+  foreach x [track_positions $low $high 0.012 0.096 1] {
     lappend slots [list $x M5]
   }
   foreach x [track_positions $low $high 0.016 0.128] {
