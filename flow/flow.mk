@@ -5,6 +5,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 PICTURE_EXE ?= $(shell command -v openroad)
+# the top's ECO extracts its rounds with the same tool as sign-off
+EXTRACT_EXE ?= $(PICTURE_EXE)
 
 # aged slow view, built by scripts/aged_view.tcl; LVT first, as the flow reads it
 AGED_DIR ?= build/aged

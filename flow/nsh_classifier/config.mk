@@ -64,3 +64,11 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_pre.tcl
+
+# ECO on the routed top: rounds of repair against extracted wires, each rerouting what it
+# changed. Setup is repaired to 10 ps, because a rerouted net can lose a few ps against the
+# estimate that sized it.
+export ECO_ROUNDS = 8
+export ECO_SETUP_MARGIN = 10
+# the ECO's extraction reads the transitions that sign-off reads, so it needs little margin
+export ECO_SLEW_MARGIN = 5

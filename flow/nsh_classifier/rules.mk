@@ -77,13 +77,26 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_KEYS)/cts.key | $(TOP_RESULTS)/3_place.odb
 $(TOP_KEYS)/route.key: $(TOP_KEYS)/cts.key flow/nsh_classifier/route_pre.tcl FORCE
 	$(update-key)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_KEYS)/route.key | $(TOP_RESULTS)/4_cts.odb
+# the routed database is kept as 5_3_routed, since the ECO writes the flow's 5_route
+$(TOP_RESULTS)/5_3_routed.odb: $(TOP_KEYS)/route.key | $(TOP_RESULTS)/4_cts.odb
 	$(call top-step,route,$(TOP_ORFS_MAKE) do-route)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_3_routed.sdc
+	cp $(TOP_RESULTS)/5_route.odb $@
 
-$(TOP_KEYS)/final.key: $(TOP_KEYS)/route.key $(PIPE_BUILD)/final.gds FORCE
+# timing ECO: repair against the extracted routed wires, and route again what it changed
+$(TOP_KEYS)/eco.key: $(TOP_KEYS)/route.key flow/nsh_classifier/eco.tcl flow/nsh_classifier/eco_extract.tcl FORCE
 	$(update-key)
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_KEYS)/final.key | $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_KEYS)/eco.key | $(TOP_RESULTS)/5_3_routed.odb
+	$(call top-step,eco,$(TOP_ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/nsh_classifier/eco.tcl) RUN_LOG_NAME_STEM=eco \
+	  ECO_EXTRACT_EXE=$(EXTRACT_EXE) ECO_EXTRACT_TCL=$(abspath flow/nsh_classifier/eco_extract.tcl))
+	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
+	cp $@ $(TOP_RESULTS)/5_route.odb
+
+$(TOP_KEYS)/final.key: $(TOP_KEYS)/eco.key $(PIPE_BUILD)/final.gds FORCE
+	$(update-key)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_KEYS)/final.key | $(TOP_RESULTS)/5_4_eco.odb
 	$(call top-step,final,$(TOP_ORFS_MAKE) do-finish)
 
 # save points: DEF, picture and timing, as for the pipe; $(1) name, $(2) key, $(3) result
@@ -108,7 +121,7 @@ endef
 $(eval $(call top-save-point,floorplan,floorplan,2_floorplan))
 $(eval $(call top-save-point,placed,place,3_place))
 $(eval $(call top-save-point,cts,cts,4_cts))
-$(eval $(call top-save-point,routed,route,5_route))
+$(eval $(call top-save-point,routed,route,5_3_routed))
 $(eval $(call top-save-point,final,final,6_final))
 
 # size, worst paths by interface and the nets over the pipes of the placed top
