@@ -130,7 +130,7 @@ The plan was reviewed before design work by readers who had no part in it and we
    * - C3
      - The drop derivation covered only the M5 straps between M8 feeds (2.6 mV, 0.37%). The bumps, M9, M8 and the stacks carry 1.78 A, and the pipes' stacks had no cut count.
      - serious
-     - The M8 and M9 mesh and the bumps are those of whole sign-off run 3, whose drop at the pipes is analysed in A4; the pipes' stacks now take the full width of each M9 strap. The figures come from the sign-off ``ir`` check and ``make check-ir-top`` on the new layout.
+     - The M8 and M9 mesh and the bumps are those of whole sign-off run 3, whose drop at the pipes is analysed in A4. The pipes' stacks were widened to the full width of each M9 strap, which broke M7.W.2, and now hold two columns of cuts (628 nm). The strips and spine have M5 pairs of 0.216 um every 5.4 um with stacks of five rows, derived in the plan from the densest tiles at the spine's south edge.
      - sign-off run 4 of the top, ``ir`` (12.1% and 12.3% at the pipes' centres), and ``make check-ir-top`` on its layout (6.05% on VDD at the spine's south edge beside channel A's head): open
    * - C4
      - The bands summed to 486.34 um against a 486 um die, since the spine was given as 124 um.
@@ -145,7 +145,7 @@ The plan was reviewed before design work by readers who had no part in it and we
    * - C6
      - Pins cannot stand under the M5 straps and their stacks, which leaves 17.6 pins per um, so 1,048 pins need 59.4 of the 60 um foot.
      - minor
-     - The foot is 64 um, 8 um under each neighbouring pipe, and the pin script skips the tracks under the straps.
+     - The foot is 64 um, 8 um under each neighbouring pipe, and the pin script skips the M5 tracks under the straps. With the M5 pairs of 0.216 um every 5.4 um (row C3) that leaves 17.1 pins per um, and the pins need 61.4 um.
      - the floorplan: every lane pin placed (the pin script stops with an error when a foot has too few places)
    * - C7
      - The shared lane reset synchroniser drives both feet, 300 um away, and meets the ready's output budget by about 38 ps on M4.

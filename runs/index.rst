@@ -186,5 +186,15 @@ Each row is a run that decided something. Slack is at ``SS_aged`` for setup and 
      - 0
      - 575,268 (die)
      - release_1_0.rst
+   * - top flow 25, ECO and slack checks
+     - ``nsh_classifier``
+     - commit e9f4f67, routed with the ECO stage; ``--only slack,electrical,power``
+     - +10.2 (sign-off)
+     - 0 (sign-off)
+     - +13.5 (sign-off)
+     - 350 tracks at the end of global routing
+     - 0
+     - 20,621 (cells)
+     - nsh_classifier_eco.rst
 
 Sign-off figures are also in ``runs/signoff.csv``, written by ``signoff run --record``.

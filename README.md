@@ -4,13 +4,13 @@
 
 ![nsh_classifier, routed](runs/nsh_classifier_final.png)
 
-The routed top (`build/nsh_classifier/final.png`, scaled to 1,400 pixels): the south and north rows of four pipes (shown by their abstracts), the spine between them, the lanes climbing the two lane channels from their feet on the south edge and the results leaving at the channels' heads on the north edge (M7, pink), and the bus entering west and leaving east along the spine (M6, blue). No signal runs over a pipe.
+The routed top of commit e9f4f67 (`build/nsh_classifier/final.png`, scaled to 1,400 pixels): the south and north rows of four pipes (shown by their abstracts), the spine between them, the lanes climbing the two lane channels from their feet on the south edge and the results leaving at the channels' heads on the north edge (M7, pink), and the bus entering west and leaving east along the spine (M6, blue). No signal runs over a pipe.
 
-**Status: not signed off.** Release 1.0 (below) was built by one `make -k signoff` from a clean checkout of commit 99f0e0b. The pipe has SIGNOFF PASS (28 checks). The top does not: setup misses by 3.5 ps on two endpoints, 36 data pins exceed 100 ps of transition by up to 20.6 ps, and sign-off's static drop reads 12% at the pipes' centres; the DRC deck finds 821 markers of M7.W.2 at the pipes' supply stacks, and the record check fails because runs/signoff.csv still holds the top's figures of whole run 3 on the old floorplan. Every miss stands in `signoff/pending` with its figure and cause, and the record of each deciding run is in [runs/](runs/index.rst).
+**Status: not signed off.** Release 1.0 (below) was built by one `make -k signoff` from a clean checkout of commit 99f0e0b. Since then the top has a timing ECO stage on its routed database and a denser grid in its strips and spine (commit e9f4f67, runs/nsh_classifier_eco.rst). On that layout sign-off's slack, electrical and power checks pass at the top (setup +10.2 ps, hold +13.5 ps, no pin over its transition limit), and the pipe keeps SIGNOFF PASS. Still open: the top's drop (sign-off's analysis draws each pipe's current at the centres of its strap pins; the own check, which spreads it along the straps, reads 2.48% on VDD and 2.57% on VSS against 2.0%), the flat insertion delay (720.6 ps against 650 ps) and the flat setup of lane 0's inputs (-7.77 ps). Every miss stands in `signoff/pending` with its figure and cause, and the record of each deciding run is in [runs/](runs/index.rst).
 
 ## Targets and measured results
 
-Unless a row says otherwise, a figure comes from the release run: `make -k signoff` on an empty build folder at commit 99f0e0b (runs/release_1_0.rst).
+A row names its run. The release run is `make -k signoff` on an empty build folder at commit 99f0e0b (runs/release_1_0.rst). The ECO layout is the layout built at commit e9f4f67, which a clean clone rebuilds to the same DEF; its sign-off figures come from `signoff run signoff/nsh_classifier.toml --only slack,electrical,power` and its own checks from the make targets named (runs/nsh_classifier_eco.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -18,22 +18,22 @@ Unless a row says otherwise, a figure comes from the release run: `make -k signo
 | throughput, four lanes back to back | 3.8 flits a cycle | 4.0 | release run (commit 99f0e0b), bench |
 | mutants | the command's thresholds | passed at both levels; survivors listed in runs/release_1_0.rst | release run (commit 99f0e0b), mutants |
 | coverage of lines and branches | 90% | passed at both levels | release run (commit 99f0e0b), coverage |
-| pipe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; die 45,007.9 um2 against the 45,050 um2 goal | release run, commit 99f0e0b |
-| pipe setup and hold slack, SS_aged and FF, OCV | 0 ps | setup +27.3 ps, hold +12.4 ps (estimate: SRAM paths) | release run, commit 99f0e0b |
+| pipe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; die 45,007.9 um2 against the 45,050 um2 goal | whole run of the pipe at commit e9f4f67 (same layout as the release run) |
+| pipe setup and hold slack, SS_aged and FF, OCV | 0 ps | setup +27.3 ps, hold +12.4 ps (estimate: SRAM paths) | whole run of the pipe at commit e9f4f67 |
 | pipe static IR drop | 1.0% | 0.96% (6.75 mV; estimate on assumed SRAM power) | release run, commit 99f0e0b |
-| top setup slack, SS_aged | 0 ps | -3.5 ps on 2 endpoints, pipe 3's read results to lane 0's merge (sign-off run 4: -113.1 ps on 1,178) | release run, commit 99f0e0b |
-| top hold slack, SS_aged and FF | 0 ps | +6.0 ps | release run, commit 99f0e0b |
-| transition, data pins, SS_aged | 100 ps | 120.6 ps, 36 pins over, in the spine beside the FIFOs of lanes 1 to 3 | release run, commit 99f0e0b |
+| top setup slack, SS_aged | 0 ps | +10.2 ps (release run: -3.5 ps on 2 endpoints) | ECO layout, commit e9f4f67, sign-off slack |
+| top hold slack, SS_aged and FF | 0 ps | +13.5 ps | ECO layout, commit e9f4f67, sign-off slack |
+| transition, data pins, SS_aged | 100 ps | 94.9 ps at worst, no pin over (release run: 120.6 ps, 36 pins over) | ECO layout, commit e9f4f67, sign-off electrical |
 | port-register skew, both clocks | 34.5 ps core_clk, 40 ps buf_clk | met (clocks 16 of 16) | release run, commit 99f0e0b |
 | top static IR drop | 2.0% | 12.05% VDD, 12.34% VSS at the pipes' centres, where the analysis draws each pipe's current at the centres of its strap pins | release run, commit 99f0e0b |
-| top static IR drop, pipes' current along their straps | 2.0% | 5.30% VDD at the repeaters where channel A's lanes turn into the spine, 4.06% VSS at a port buffer at channel A's foot (sign-off run 4's layout: 6.05% and 4.52%) | release run (commit 99f0e0b), `make check-ir-top` |
-| top DRC | no class beyond a stock block's | 821 markers of M7.W.2 at the pipes' M6-to-M9 supply stacks, whose M7 landings take the full 1.6 um of an M9 strap; V6.S.1-2-3 of whole run 3 is gone (deck on 1,167 of 5,831 windows) | release run, commit 99f0e0b |
+| top static IR drop, pipes' current along their straps | 2.0% | 2.48% VDD at the spine's south edge beside the lane FIFOs, 2.57% VSS at a port buffer at channel A's foot (release run: 5.30% and 4.06%) | ECO layout, commit e9f4f67, `checks/ir_spread.sh` on the instance powers of its sign-off power check |
+| top DRC | no class beyond a stock block's | release run: 821 markers of M7.W.2 at the pipes' M6-to-M9 supply stacks, whose M7 landings took the full 1.6 um of an M9 strap; the stacks now hold two columns of cuts (628 nm) | release run, commit 99f0e0b; see runs/nsh_classifier_eco.rst for the ECO layout |
 | top LVS, routing, equivalence, gate-level simulation | pass | pass | release run, commit 99f0e0b |
-| insertion delay, core_clk to any flop, flat | 650 ps | 714.5 ps to the latest SRAM clock pin, 655.0 ps to the latest flop (sign-off run 4's layout: 854.3 and 794.8 ps) | release run (commit 99f0e0b), `make check-flat-timing` |
-| skew across the pipe boundary, flat | 60 ps | 56.7 ps (SS_aged), 32.6 ps (FF) | release run (commit 99f0e0b), `make check-flat-timing` |
-| flat setup and hold, both levels together | 0 ps | setup -13.55 ps on 17 endpoints (func, SS_aged): a lane input and scan hops; hold met (+11.98 ps at FF) | release run (commit 99f0e0b), `make check-flat-timing` |
-| clock-trunk wire on the named layers | 95% | pipe 98.1% on M5-M6, top 97.0% on M6-M7 | release run (commit 99f0e0b), `make check-layout-pipe`, `make check-layout-top` |
-| SLVT share | 35% of instances | pipe 9.3%, top 31.0% | release run (commit 99f0e0b), `make check-layout-pipe`, `make check-layout-top` |
+| insertion delay, core_clk to any flop, flat | 650 ps | 720.6 ps to the latest SRAM clock pin, 661.1 ps to the latest flop (release run: 714.5 and 655.0 ps) | ECO layout, commit e9f4f67, `make check-flat-timing` |
+| skew across the pipe boundary, flat | 60 ps | 54.0 ps (SS_aged), 33.5 ps (FF) | ECO layout, commit e9f4f67, `make check-flat-timing` |
+| flat setup and hold, both levels together | 0 ps | setup -7.77 ps on 146 endpoints (func, SS_aged): lane 0's data inputs to their port registers, which sign-off's slack check meets; hold met (+13.42 ps at FF) | ECO layout, commit e9f4f67, `make check-flat-timing` |
+| clock-trunk wire on the named layers | 95% | pipe 98.1% on M5-M6, top 95.7% on M6-M7 | ECO layout, commit e9f4f67, `make check-layout-pipe`, `make check-layout-top` |
+| SLVT share | 35% of instances | pipe 9.3%, top 30.0% | ECO layout, commit e9f4f67, `make check-layout-pipe`, `make check-layout-top` |
 | top die area | 590,000 um2 | 575,268 um2 (1,183.68 x 486.00 um) | release run (commit 99f0e0b), goals |
 | pipe cells (synthesized) | 72,000 planned | 28,424 | release run, commit 99f0e0b |
 | top cells of its own (synthesized) | 64,000 planned | 36,626 | release run, commit 99f0e0b |
@@ -42,7 +42,7 @@ Figures from a sign-off run rest on the SRAMs' single typical timing view, scale
 
 ## Release 1.0
 
-Release 1.0 is commit 99f0e0b. `make -k signoff` was run once on a clean clone of it with an empty build folder: both levels from RTL to GDS, a whole sign-off run of each, then the own checks (`-k` so that the own checks run although the top's sign-off fails). The pipe passed and the top did not, so `signoff run --release` was not run, and the top is released from this routed layout as it stands. The hand-off views were then built from the same build folder by `make handoff`. The run, its verdicts and the comparison with this README are recorded in [runs/release_1_0.rst](runs/release_1_0.rst). Every deliverable is in the repository or built by make: RTL and testbench (`rtl/`, `tb/`, `model/`), constraints by mode (`constraints/`), synthesis, scan, floorplan, power grid, placement, clock tree and routing scripts (`flow/`, `tools/`), sign-off configuration (`signoff/`), documents (`doc/`), records (`runs/`), own checks (`checks/`, `tests/`) and the Makefile with the hand-off views. There is no ECO stage yet: the last violations were not fixed on the routed database.
+Release 1.0 is commit 99f0e0b. `make -k signoff` was run once on a clean clone of it with an empty build folder: both levels from RTL to GDS, a whole sign-off run of each, then the own checks (`-k` so that the own checks run although the top's sign-off fails). The pipe passed and the top did not, so `signoff run --release` was not run, and the top is released from this routed layout as it stands. The hand-off views were then built from the same build folder by `make handoff`. The run, its verdicts and the comparison with this README are recorded in [runs/release_1_0.rst](runs/release_1_0.rst). Every deliverable is in the repository or built by make: RTL and testbench (`rtl/`, `tb/`, `model/`), constraints by mode (`constraints/`), synthesis, scan, floorplan, power grid, placement, clock tree and routing scripts (`flow/`, `tools/`), sign-off configuration (`signoff/`), documents (`doc/`), records (`runs/`), own checks (`checks/`, `tests/`) and the Makefile with the hand-off views. A timing ECO stage on the top's routed database came after the release (runs/nsh_classifier_eco.rst).
 
 ## RTL freeze
 
@@ -60,7 +60,7 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts with the 
 |---|---|
 | `make ci` | the test command: the aged view and its test, the four-state reset simulation, bench, coverage and mutants at both levels, both levels to GDS, routed slack and routing at both levels, early sign-off on both placed layouts, the floorplan and scan check, the layout figures and the scan shift at both levels, the equivalence of each level's last netlist to the RTL, and the tests of the own checks |
 | `make nsh_pipe_final nsh_pipe_views` | the pipe from RTL to GDS, LEF and timing views |
-| `make nsh_classifier_final` | the top from RTL to GDS |
+| `make nsh_classifier_final` | the top from RTL to GDS, with the timing ECO on its routed database (about 10 minutes of the build) |
 | `make handoff` | each level's GDS, LEF, Liberty at SS_aged, TT and FF, final netlist, SPEF by corner and SDC by mode, with the sign-off reports and the own checks' reports, in build/handoff (needs a whole sign-off run of each level on the final layouts) |
 | `make check-ir-top` | static drop of the routed top with each pipe's current drawn along its supply straps, on the instance powers of the top's last whole sign-off run (about 25 minutes; outside CI). It stands beside sign-off's drop check, whose model of a hardened block draws the current at the centres of its pin shapes |
 | `make check-flat-timing` | flat timing of the routed top with each pipe's netlist and parasitics, both modes, SS_aged and FF, with insertion delay and boundary skew (about 8 minutes and 25 GB; outside CI) |
