@@ -134,4 +134,20 @@ Own checks on the kept layout
 
 A dry run of ``bash .ci/run`` with an empty HOME on a clean clone of commit e9f4f67 passed 20 of 21 steps in 87 minutes on five cores, beside a whole sign-off run on ten. The step that failed was the top's routed slack, and only because the pending row for slack no longer covered a failure; the row is removed. The clone's DEFs of both levels are identical to those of this build folder.
 
+Whole run 5 of the top
+----------------------
+
+``signoff run signoff/nsh_classifier.toml -j 14 --record`` on the kept layout, started after a first attempt died unreported when ``make check-flat-timing`` ran beside it and memory ran out (the run takes about 30 GB, the flat check about 25 GB). Every check that finished passed but the drop::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 13.685 % (at most 2), 95.8 mV at u_pipe7 (1045.4, 391.116)
+            fail drop/VSS: 13.515 % (at most 2), 94.6 mV at u_pipe4 (138.482, 396.422)
+
+The drop at the pipes' centres rose from 12.05% to 13.69% with the narrower pipe stacks, since the analysis draws each pipe's current at the centres of its strap pins and carries it along the strap to the nearest stacks. The routing check had not finished when this record was written, so the run's verdict and its renewed rows of runs/signoff.csv are not in this commit.
+
 Not done in this round: the hand-off views were not rebuilt from the ECO layout, and the drop on the M8 and M9 mesh near the spine's south edge was not worked on.

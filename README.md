@@ -6,11 +6,11 @@
 
 The routed top of commit e9f4f67 (`build/nsh_classifier/final.png`, scaled to 1,400 pixels): the south and north rows of four pipes (shown by their abstracts), the spine between them, the lanes climbing the two lane channels from their feet on the south edge and the results leaving at the channels' heads on the north edge (M7, pink), and the bus entering west and leaving east along the spine (M6, blue). No signal runs over a pipe.
 
-**Status: not signed off.** Release 1.0 (below) was built by one `make -k signoff` from a clean checkout of commit 99f0e0b. Since then the top has a timing ECO stage on its routed database and a denser grid in its strips and spine (commit e9f4f67, runs/nsh_classifier_eco.rst). On that layout sign-off's slack, electrical and power checks pass at the top (setup +10.2 ps, hold +13.5 ps, no pin over its transition limit), and the pipe keeps SIGNOFF PASS. Still open: the top's drop (sign-off's analysis draws each pipe's current at the centres of its strap pins; the own check, which spreads it along the straps, reads 2.48% on VDD and 2.57% on VSS against 2.0%), the flat insertion delay (720.6 ps against 650 ps) and the flat setup of lane 0's inputs (-7.77 ps). Every miss stands in `signoff/pending` with its figure and cause, and the record of each deciding run is in [runs/](runs/index.rst).
+**Status: not signed off.** Release 1.0 (below) was built by one `make -k signoff` from a clean checkout of commit 99f0e0b. Since then the top has a timing ECO stage on its routed database and a denser grid in its strips and spine (commit e9f4f67, runs/nsh_classifier_eco.rst). On that layout every sign-off check of the top passes but the static drop: setup +10.2 ps, hold +13.5 ps, no pin over its transition limit, and the DRC deck finds nothing. The pipe keeps SIGNOFF PASS. Still open: the top's drop (sign-off's analysis reads 13.7% at the pipes' centres, where it draws each pipe's current at the centres of its strap pins; the own check, which spreads it along the straps, reads 2.48% on VDD and 2.57% on VSS against 2.0%), the flat insertion delay (720.6 ps against 650 ps) and the flat setup of lane 0's inputs (-7.77 ps). Every miss stands in `signoff/pending` with its figure and cause, and the record of each deciding run is in [runs/](runs/index.rst).
 
 ## Targets and measured results
 
-A row names its run. The release run is `make -k signoff` on an empty build folder at commit 99f0e0b (runs/release_1_0.rst). The ECO layout is the layout built at commit e9f4f67, which a clean clone rebuilds to the same DEF; its sign-off figures come from `signoff run signoff/nsh_classifier.toml --only slack,electrical,power` and its own checks from the make targets named (runs/nsh_classifier_eco.rst).
+A row names its run. The release run is `make -k signoff` on an empty build folder at commit 99f0e0b (runs/release_1_0.rst). The ECO layout is the layout built at commit e9f4f67, which a clean clone rebuilds to the same DEF; its sign-off figures come from `signoff run signoff/nsh_classifier.toml --only slack,electrical,power` and its own checks from the make targets named, and whole run 5 of the top is `signoff run signoff/nsh_classifier.toml --record` on the same layout (runs/nsh_classifier_eco.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -24,11 +24,11 @@ A row names its run. The release run is `make -k signoff` on an empty build fold
 | top setup slack, SS_aged | 0 ps | +10.2 ps (release run: -3.5 ps on 2 endpoints) | ECO layout, commit e9f4f67, sign-off slack |
 | top hold slack, SS_aged and FF | 0 ps | +13.5 ps | ECO layout, commit e9f4f67, sign-off slack |
 | transition, data pins, SS_aged | 100 ps | 94.9 ps at worst, no pin over (release run: 120.6 ps, 36 pins over) | ECO layout, commit e9f4f67, sign-off electrical |
-| port-register skew, both clocks | 34.5 ps core_clk, 40 ps buf_clk | met (clocks 16 of 16) | release run, commit 99f0e0b |
-| top static IR drop | 2.0% | 12.05% VDD, 12.34% VSS at the pipes' centres, where the analysis draws each pipe's current at the centres of its strap pins | release run, commit 99f0e0b |
+| port-register skew, both clocks | 34.5 ps core_clk, 40 ps buf_clk | met (clocks 16 of 16) | whole run 5 of the top, layout of commit e9f4f67 |
+| top static IR drop | 2.0% | 13.69% VDD, 13.52% VSS at the pipes' centres, where the analysis draws each pipe's current at the centres of its strap pins (release run: 12.05% and 12.34%) | whole run 5 of the top, layout of commit e9f4f67 |
 | top static IR drop, pipes' current along their straps | 2.0% | 2.48% VDD at the spine's south edge beside the lane FIFOs, 2.57% VSS at a port buffer at channel A's foot (release run: 5.30% and 4.06%) | ECO layout, commit e9f4f67, `checks/ir_spread.sh` on the instance powers of its sign-off power check |
-| top DRC | no class beyond a stock block's | release run: 821 markers of M7.W.2 at the pipes' M6-to-M9 supply stacks, whose M7 landings took the full 1.6 um of an M9 strap; the stacks now hold two columns of cuts (628 nm) | release run, commit 99f0e0b; see runs/nsh_classifier_eco.rst for the ECO layout |
-| top LVS, routing, equivalence, gate-level simulation | pass | pass | release run, commit 99f0e0b |
+| top DRC | no class beyond a stock block's | pass; the release run's 821 markers of M7.W.2 at the pipes' supply stacks are gone with stacks two cuts wide (628 nm) | whole run 5 of the top, layout of commit e9f4f67 |
+| top LVS, equivalence, gate-level simulation | pass | pass | whole run 5 of the top, layout of commit e9f4f67 |
 | insertion delay, core_clk to any flop, flat | 650 ps | 720.6 ps to the latest SRAM clock pin, 661.1 ps to the latest flop (release run: 714.5 and 655.0 ps) | ECO layout, commit e9f4f67, `make check-flat-timing` |
 | skew across the pipe boundary, flat | 60 ps | 54.0 ps (SS_aged), 33.5 ps (FF) | ECO layout, commit e9f4f67, `make check-flat-timing` |
 | flat setup and hold, both levels together | 0 ps | setup -7.77 ps on 146 endpoints (func, SS_aged): lane 0's data inputs to their port registers, which sign-off's slack check meets; hold met (+13.42 ps at FF) | ECO layout, commit e9f4f67, `make check-flat-timing` |
