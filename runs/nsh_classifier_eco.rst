@@ -148,6 +148,6 @@ Whole run 5 of the top
             fail drop/VDD: 13.685 % (at most 2), 95.8 mV at u_pipe7 (1045.4, 391.116)
             fail drop/VSS: 13.515 % (at most 2), 94.6 mV at u_pipe4 (138.482, 396.422)
 
-The drop at the pipes' centres rose from 12.05% to 13.69% with the narrower pipe stacks, since the analysis draws each pipe's current at the centres of its strap pins and carries it along the strap to the nearest stacks. The routing check had not finished when this record was written, so the run's verdict and its renewed rows of runs/signoff.csv are not in this commit.
+The drop at the pipes' centres rose from 12.05% to 13.69% with the narrower pipe stacks, since the analysis draws each pipe's current at the centres of its strap pins and carries it along the strap to the nearest stacks. The routing check passed too (6 of 6), and the run ended with ``SIGNOFF OPEN nsh_classifier (not signed off): 28 passed; open: ir``. Its figures renewed the top's rows of runs/signoff.csv.
 
 Not done in this round: the hand-off views were not rebuilt from the ECO layout, and the drop on the M8 and M9 mesh near the spine's south edge was not worked on.

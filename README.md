@@ -6,7 +6,7 @@
 
 The routed top of commit e9f4f67 (`build/nsh_classifier/final.png`, scaled to 1,400 pixels): the south and north rows of four pipes (shown by their abstracts), the spine between them, the lanes climbing the two lane channels from their feet on the south edge and the results leaving at the channels' heads on the north edge (M7, pink), and the bus entering west and leaving east along the spine (M6, blue). No signal runs over a pipe.
 
-**Status: not signed off.** Release 1.0 (below) was built by one `make -k signoff` from a clean checkout of commit 99f0e0b. Since then the top has a timing ECO stage on its routed database and a denser grid in its strips and spine (commit e9f4f67, runs/nsh_classifier_eco.rst). On that layout every sign-off check of the top passes but the static drop: setup +10.2 ps, hold +13.5 ps, no pin over its transition limit, and the DRC deck finds nothing. The pipe keeps SIGNOFF PASS. Still open: the top's drop (sign-off's analysis reads 13.7% at the pipes' centres, where it draws each pipe's current at the centres of its strap pins; the own check, which spreads it along the straps, reads 2.48% on VDD and 2.57% on VSS against 2.0%), the flat insertion delay (720.6 ps against 650 ps) and the flat setup of lane 0's inputs (-7.77 ps). Every miss stands in `signoff/pending` with its figure and cause, and the record of each deciding run is in [runs/](runs/index.rst).
+**Status: not signed off.** Release 1.0 (below) was built by one `make -k signoff` from a clean checkout of commit 99f0e0b. Since then the top has a timing ECO stage on its routed database and a denser grid in its strips and spine (commit e9f4f67, runs/nsh_classifier_eco.rst). On that layout whole run 5 of the top ends SIGNOFF OPEN, every check passed but the static drop: setup +10.2 ps, hold +13.5 ps, no pin over its transition limit, and the DRC deck finds nothing. The pipe keeps SIGNOFF PASS. Still open: the top's drop (sign-off's analysis reads 13.7% at the pipes' centres, where it draws each pipe's current at the centres of its strap pins; the own check, which spreads it along the straps, reads 2.48% on VDD and 2.57% on VSS against 2.0%), the flat insertion delay (720.6 ps against 650 ps) and the flat setup of lane 0's inputs (-7.77 ps). Every miss stands in `signoff/pending` with its figure and cause, and the record of each deciding run is in [runs/](runs/index.rst).
 
 ## Targets and measured results
 
@@ -28,7 +28,7 @@ A row names its run. The release run is `make -k signoff` on an empty build fold
 | top static IR drop | 2.0% | 13.69% VDD, 13.52% VSS at the pipes' centres, where the analysis draws each pipe's current at the centres of its strap pins (release run: 12.05% and 12.34%) | whole run 5 of the top, layout of commit e9f4f67 |
 | top static IR drop, pipes' current along their straps | 2.0% | 2.48% VDD at the spine's south edge beside the lane FIFOs, 2.57% VSS at a port buffer at channel A's foot (release run: 5.30% and 4.06%) | ECO layout, commit e9f4f67, `checks/ir_spread.sh` on the instance powers of its sign-off power check |
 | top DRC | no class beyond a stock block's | pass; the release run's 821 markers of M7.W.2 at the pipes' supply stacks are gone with stacks two cuts wide (628 nm) | whole run 5 of the top, layout of commit e9f4f67 |
-| top LVS, equivalence, gate-level simulation | pass | pass | whole run 5 of the top, layout of commit e9f4f67 |
+| top LVS, routing, equivalence, gate-level simulation | pass | pass | whole run 5 of the top, layout of commit e9f4f67 |
 | insertion delay, core_clk to any flop, flat | 650 ps | 720.6 ps to the latest SRAM clock pin, 661.1 ps to the latest flop (release run: 714.5 and 655.0 ps) | ECO layout, commit e9f4f67, `make check-flat-timing` |
 | skew across the pipe boundary, flat | 60 ps | 54.0 ps (SS_aged), 33.5 ps (FF) | ECO layout, commit e9f4f67, `make check-flat-timing` |
 | flat setup and hold, both levels together | 0 ps | setup -7.77 ps on 146 endpoints (func, SS_aged): lane 0's data inputs to their port registers, which sign-off's slack check meets; hold met (+13.42 ps at FF) | ECO layout, commit e9f4f67, `make check-flat-timing` |
