@@ -137,7 +137,7 @@ A dry run of ``bash .ci/run`` with an empty HOME on a clean clone of commit e9f4
 Whole run 5 of the top
 ----------------------
 
-``signoff run signoff/nsh_classifier.toml -j 14 --record`` on the kept layout, started after a first attempt died unreported when ``make check-flat-timing`` ran beside it and memory ran out (the run takes about 30 GB, the flat check about 25 GB). Every check that finished passed but the drop::
+``signoff run signoff/nsh_classifier.toml -j 14 --record`` on the kept layout, started after a first attempt ended without a verdict or message while ``make check-flat-timing`` ran beside it. The cause was not confirmed; memory is the likely one, since this run peaked at about 30 GB and the flat check takes about 25 GB of the machine's 48. Every check passed but the drop::
 
     PASS  slack        36 of 36 items passed
     PASS  electrical   13 of 13 items passed
@@ -148,6 +148,6 @@ Whole run 5 of the top
             fail drop/VDD: 13.685 % (at most 2), 95.8 mV at u_pipe7 (1045.4, 391.116)
             fail drop/VSS: 13.515 % (at most 2), 94.6 mV at u_pipe4 (138.482, 396.422)
 
-The drop at the pipes' centres rose from 12.05% to 13.69% with the narrower pipe stacks, since the analysis draws each pipe's current at the centres of its strap pins and carries it along the strap to the nearest stacks. The routing check passed too (6 of 6), and the run ended with ``SIGNOFF OPEN nsh_classifier (not signed off): 28 passed; open: ir``. Its figures renewed the top's rows of runs/signoff.csv.
+The drop at the pipes' centres rose from 12.05% to 13.69% with the narrower pipe stacks. The analysis draws each pipe's current at the centres of its strap pins and carries it along the strap to the nearest stacks, so fewer cuts a stack are the likely cause; the analysis's current file was not read. The routing check passed too (6 of 6), and the run ended with ``SIGNOFF OPEN nsh_classifier (not signed off): 28 passed; open: ir``. Its figures renewed the top's rows of runs/signoff.csv.
 
 Not done in this round: the hand-off views were not rebuilt from the ECO layout, and the drop on the M8 and M9 mesh near the spine's south edge was not worked on.

@@ -83,14 +83,10 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts with the 
 
 ## Open items
 
-Every check that does not pass stands in `signoff/pending` with its reason and figure. From the release run:
+Every check that does not pass stands in `signoff/pending` with its reason and figure. On the ECO layout of commit e9f4f67 (whole run 5 of the top and the own checks, runs/nsh_classifier_eco.rst):
 
-- Setup at the top, -3.5 ps on two endpoints: pipe 3's result register to lane 0's merge at channel A's head, about 700 um, which carries configuration read results. Lane 0's merge takes all eight pipes.
-- Transition on 36 data pins at up to 120.6 ps, in the spine's south half beside the FIFOs of lanes 1 to 3. They read nearly the same at FF, so wire length sets them. A trial with repair 35% under the limit left 15 pins but lost 30.5 ps of setup on the bus (runs/nsh_classifier_closure.rst).
-- DRC: M7.W.2 at the pipes' supply stacks (821 markers). The stacks from the pipes' M6 pins to the M9 straps take the strap's full 1.6 um, so their M7 landings are wider than the 640 nm that M7 allows across. Narrower stacks, or several narrow ones under each strap, are the fix; that needs a new layout and a whole run.
-- Static drop: sign-off reads 12.05% on VDD and 12.34% on VSS at the pipes' centres, where it draws each pipe's current at the centres of its strap pins. With the current drawn along the straps (`make check-ir-top`) the top's own grid reads 5.30% on VDD among the repeaters at channel A's head and 4.06% on VSS at a port buffer at its foot. The sign-off figure can become a 'tool:' row only once the own check passes.
-- Flat insertion delay 714.5 ps against 650 ps: the pipe pins are reached through the island, the mouth and nine BUFx16f on each 516 um branch of the pipe trunk, and the pipes' own trees reach their SRAMs about 300 ps after the pin. Flat setup misses by 13.55 ps on a lane input and on scan hops timed in func.
-- Record: runs/signoff.csv holds the top's figures of whole run 3 on the old floorplan (die 534,678 um2). A whole run with `--record` on the final layout renews them.
-- Mutants: three survivors, listed in runs/release_1_0.rst. Two are equivalent at the top's ports; the pipe's survivor in the hop logic of the TLV walker needs a better test.
-- There is no ECO stage yet for the last violations on the routed database.
+- Static drop: sign-off reads 13.69% on VDD and 13.52% on VSS at the pipes' centres, where it draws each pipe's current at the centres of its strap pins. With the current drawn along the straps (`checks/ir_spread.sh`) the top's own grid reads 2.48% on VDD at the spine's south edge beside the lane FIFOs and 2.57% on VSS at a port buffer at channel A's foot. The M8 and M9 mesh alone gives about 1.3% there. The sign-off figure can become a 'tool:' row only once the own check passes.
+- Flat insertion delay 720.6 ps against 650 ps: the pipe pins are reached through the island, the mouth and nine BUFx16f on each 516 um branch of the pipe trunk, and the pipes' own trees reach their SRAMs about 300 ps after the pin. Flat setup misses by 7.77 ps on 146 of lane 0's data inputs, which sign-off's slack check meets.
+- Mutants: two survivors at the top, `u_command_east.copy_data[461]` (a byte that every pipe ignores) and the reset of pipe 4's `res_valid` (hidden at the ports by the result registers' own reset). The pipe's survivor of the release run is caught by a directed round of the TLV chain test.
+- The hand-off views were built from the release layout and were not rebuilt from the ECO layout.
 - The interface document states that no lane starts a packet while a configuration command waits; the RTL lets a lane start one in the two cycles after a one-flit configuration packet's flit, while its registered ready falls. The testbench does not check this case.
