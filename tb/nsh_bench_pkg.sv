@@ -17,6 +17,7 @@ package nsh_bench_pkg;
   localparam int TLV132_CASES = 14;
   localparam int CHAIN_ROUNDS = 12;
   localparam int CHAIN_PACKETS = 120;
+  localparam int STREAM_PACKETS = 32;
 
   // reset phases, as seen at the clock edges
   typedef enum int {PHASE_RUN, PHASE_FALL, PHASE_HELD, PHASE_RISE} phase_e;
@@ -106,6 +107,13 @@ package nsh_bench_pkg;
     longint flits_discarded = 0;
     longint packets_dropped = 0;
     longint bus_words = 0;
+
+    // lane transfers of the last core edge, and the latency of every checked result
+    bit [LANES-1:0] edge_offered;
+    bit [LANES-1:0] edge_taken;
+    bit [LANES-1:0] edge_first;
+    int edge_packet [LANES];
+    int result_latency [int];
 
     // background traffic
     bit traffic_on [LANES];
@@ -441,6 +449,7 @@ package nsh_bench_pkg;
       e = expected[lane].pop_front();
       results_checked++;
       latency = int'(cycle - e.last_cycle);
+      result_latency[e.packet] = latency;
 
       // a read of an SRAM entry that a reset left old or new
       if (e.lazy && model.epoch(e.lazy_table, e.lazy_index) == e.lazy_epoch) begin
@@ -602,7 +611,11 @@ package nsh_bench_pkg;
       ready = hdr_ready;
       for (int i = 0; i < LANES; i++) begin
         accepted[i] = drive_valid[i] && ready[i] && offered[i] != null;
+        edge_offered[i] = drive_valid[i] && offered[i] != null;
+        edge_first[i] = offered[i] != null && offered[i].first;
+        edge_packet[i] = (offered[i] != null) ? offered[i].packet : 0;
       end
+      edge_taken = (core_phase == PHASE_RUN) ? accepted : '0;
 
       if (core_judged) begin
         if (core_phase == PHASE_HELD || core_phase == PHASE_RISE) begin
@@ -1830,6 +1843,164 @@ package nsh_bench_pkg;
         tracked_write(T_PAIR, 0, 128'((round % 2 == 0) ? new_pair : old_pair));
         wait_idle(4'b1111);
       end
+
+      test_config_ready();
+    endtask
+
+    function packet_c single_flit(int lane, string label);
+      shape_c s;
+      packet_c x;
+      s = new();
+      s.flits = 1;
+      s.length = random_range(2, 15);
+      x = traffic_packet(lane, s);
+      x.label = label;
+      return x;
+    endfunction
+
+    function bit lanes_drained();
+      for (int i = 0; i < LANES; i++) begin
+        if (send_queue[i].size() > 0 || next_flit[i] != null || offered[i] != null) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    // every offered flit is taken up to the configuration packet's last flit, and no lane starts a packet in the
+    // next cycle, in which its command waits
+    task watch_command(int command, string name, bit [LANES-1:0] streaming);
+      longint first_cycle;
+      longint last_cycle;
+      int flits;
+      int stuck;
+      int stalls [LANES];
+      bit [LANES-1:0] missing;
+
+      first_cycle = -1;
+      last_cycle = -1;
+      flits = 0;
+      stuck = 0;
+      missing = '0;
+      for (int i = 0; i < LANES; i++) begin
+        stalls[i] = 0;
+      end
+
+      while (last_cycle < 0 || cycle <= last_cycle + 1 || !lanes_drained()) begin
+        @(negedge vif.core_clk);
+        if (edge_taken[0] && edge_packet[0] == command) begin
+          flits++;
+          if (first_cycle < 0) begin
+            first_cycle = cycle;
+          end
+          if (flits == packets[command].flits) begin
+            last_cycle = cycle;
+          end
+        end
+        if (verbose && first_cycle >= 0) begin
+          $display("cycle %0d: %s, offered %b ready %b taken %b", cycle, name, edge_offered, hdr_ready, edge_taken);
+        end
+
+        // throughput while no command waits
+        if (first_cycle >= 0 && (last_cycle < 0 || cycle == last_cycle)) begin
+          for (int i = 0; i < LANES; i++) begin
+            if (streaming[i] && !edge_offered[i] && !missing[i]) begin
+              missing[i] = 1'b1;
+              fail($sformatf("bench: lane %0d offers no flit %0d cycles after the first flit of the %s", i, cycle - first_cycle, name));
+            end
+            if (edge_offered[i] && !edge_taken[i]) begin
+              stalls[i]++;
+              if (stalls[i] == 1) begin
+                fail($sformatf("%s: offered flit not taken %0d cycles after the first flit of the %s, before its last flit, while no configuration command waits",
+                               lane_text(i, edge_packet[i]), cycle - first_cycle, name));
+              end
+            end
+          end
+        end
+
+        // the command waits
+        if (last_cycle >= 0 && cycle == last_cycle + 1) begin
+          for (int i = 0; i < LANES; i++) begin
+            if (!edge_offered[i]) begin
+              fail($sformatf("bench: lane %0d offers no flit in the cycle after the last flit of the %s", i, name));
+            end else if (edge_taken[i] && edge_first[i]) begin
+              fail($sformatf("%s started in the cycle after the last flit of the %s, while its command waits", lane_text(i, edge_packet[i]), name));
+            end
+          end
+        end
+
+        // lanes start again
+        stuck = (edge_offered != 0 && edge_taken == 0) ? stuck + 1 : 0;
+        if (stuck >= READY_TIMEOUT) begin
+          fail($sformatf("no offered flit taken for %0d cycles around the %s", READY_TIMEOUT, name));
+          break;
+        end
+      end
+
+      for (int i = 0; i < LANES; i++) begin
+        if (stalls[i] > 1) begin
+          $display("cycle %0d: lane %0d stalled in %0d cycles from the first to the last flit of the %s", cycle, i, stalls[i], name);
+        end
+      end
+    endtask
+
+    function void check_command_results(int command, int data [$]);
+      if (!result_latency.exists(command)) begin
+        fail($sformatf("%s: no result", lane_text(0, command)));
+      end
+      foreach (data[i]) begin
+        int lane;
+        lane = packets[data[i]].lane;
+        if (!result_latency.exists(data[i])) begin
+          fail($sformatf("%s: no result", lane_text(lane, data[i])));
+        end else if (result_latency[data[i]] > LATENCY_LIMIT) begin
+          fail($sformatf("%s: result %0d cycles after its last flit, beyond the limit of %0d", lane_text(lane, data[i]),
+                         result_latency[data[i]], LATENCY_LIMIT));
+        end
+      end
+    endfunction
+
+    task test_config_ready();
+      packet_c read;
+      int command;
+      int data [$];
+      watchdog_cycles = cycle + 4000;
+
+      // one-flit read on an idle block, every lane offering from the next cycle
+      wait_idle(4'b1111);
+      wait_cycles(2 * TOP_LATENCY);
+      read = config_packet_flits(1, OP_READ, random_range(0, PIPES - 1), T_ENABLE, 0, 1'(random32()), random128());
+      read.label = "one-flit rule-enable read";
+      command = send(read, 0);
+      // lanes 1 to 3 hold back one cycle, so that their packets are offered in the cycle after the read is taken
+      for (int lane = 1; lane < LANES; lane++) begin
+        packet_c x;
+        x = single_flit(lane, "offered after a one-flit read");
+        x.gaps[0] = 1;
+        data.push_back(send(x, lane));
+      end
+      data.push_back(send(single_flit(0, "behind a one-flit read"), 0));
+      watch_command(command, "one-flit read", 4'b0000);
+      wait_idle(4'b1111);
+      check_command_results(command, data);
+
+      // three-flit read spread over 19 cycles, lanes 1 to 3 streaming one-flit packets
+      data.delete();
+      wait_cycles(2 * TOP_LATENCY);
+      read = config_packet_flits(3, OP_READ, random_range(0, PIPES - 1), T_ENABLE, 0, 1'(random32()), random128());
+      read.gaps[1] = 8;
+      read.gaps[2] = 8;
+      read.label = "three-flit rule-enable read";
+      command = send(read, 0);
+      data.push_back(send(single_flit(0, "behind a three-flit read"), 0));
+      for (int lane = 1; lane < LANES; lane++) begin
+        repeat (STREAM_PACKETS) begin
+          data.push_back(send(single_flit(lane, "streamed past a three-flit read"), lane));
+        end
+      end
+      watch_command(command, "three-flit read", 4'b1110);
+      wait_idle(4'b1111);
+      check_command_results(command, data);
     endtask
 
     task test_rule_swap();

@@ -742,8 +742,13 @@ package nsh_stimulus_pkg;
 
   // a configuration packet with random ignored bytes
   function automatic packet_c config_packet(bit [7:0] opcode, int pipe, int table_id, int index, bit half, bit [127:0] data);
+    return config_packet_flits(chance(90) ? 1 : random_range(2, 3), opcode, pipe, table_id, index, half, data);
+  endfunction
+
+  function automatic packet_c config_packet_flits(int flits, bit [7:0] opcode, int pipe, int table_id, int index, bit half,
+                                                  bit [127:0] data);
     packet_c p;
-    p = new(chance(90) ? 1 : random_range(2, 3));
+    p = new(flits);
     foreach (p.bytes[i]) begin
       p.bytes[i] = 8'(random32());
     end
