@@ -97,6 +97,8 @@ module nsh_classifier
   logic [LANES-1:0]                  room;
   logic                              port_reserved;
   logic                              hold;
+  logic                              config_hold;
+  logic                              lane_hold;
 
   logic                              write0;
   logic                              write0_config;
@@ -104,7 +106,6 @@ module nsh_classifier
   logic                              write0_last;
   logic [TAG_BITS-1:0]               write0_tag;
   logic [FLIT_BITS-1:0]              write0_data;
-  logic                              config_start;
 
   logic [LANES-1:0]                  head_valid;
   logic [LANES-1:0][1:0]             head_present;
@@ -220,6 +221,9 @@ module nsh_classifier
   assign hdr2_ready = hdr_ready[2];
   assign hdr3_ready = hdr_ready[3];
 
+  // every lane's ready falls in the cycle after lane 0 takes a configuration packet's last flit
+  assign lane_hold = hold | config_hold;
+
   nsh_lane_port #(
     .CONFIG_LANE (1'b1)
   ) u_port0 (
@@ -229,7 +233,7 @@ module nsh_classifier
     .reset_n       (port_reset_n),
     .release_lane  (lanes_released),
     .room          (room[0]),
-    .hold          (hold),
+    .hold          (lane_hold),
     .hdr_valid     (hdr_valid[0]),
     .hdr_first     (hdr_first[0]),
     .hdr_last      (hdr_last[0]),
@@ -242,7 +246,8 @@ module nsh_classifier
     .port_tag      (port_tag[0]),
     .port_data     (port_data[0]),
     .port_reserved (port_reserved),
-    .port_ready    (port_ready[0])
+    .port_ready    (port_ready[0]),
+    .config_hold   (config_hold)
   );
 
   nsh_lane_port #(
@@ -254,7 +259,7 @@ module nsh_classifier
     .reset_n       (port_reset_n),
     .release_lane  (lanes_released),
     .room          (room[1]),
-    .hold          (hold),
+    .hold          (lane_hold),
     .hdr_valid     (hdr_valid[1]),
     .hdr_first     (hdr_first[1]),
     .hdr_last      (hdr_last[1]),
@@ -267,7 +272,8 @@ module nsh_classifier
     .port_tag      (port_tag[1]),
     .port_data     (port_data[1]),
     .port_reserved (),
-    .port_ready    (port_ready[1])
+    .port_ready    (port_ready[1]),
+    .config_hold   ()
   );
 
   nsh_lane_port #(
@@ -279,7 +285,7 @@ module nsh_classifier
     .reset_n       (port_reset_n),
     .release_lane  (lanes_released),
     .room          (room[2]),
-    .hold          (hold),
+    .hold          (lane_hold),
     .hdr_valid     (hdr_valid[2]),
     .hdr_first     (hdr_first[2]),
     .hdr_last      (hdr_last[2]),
@@ -292,7 +298,8 @@ module nsh_classifier
     .port_tag      (port_tag[2]),
     .port_data     (port_data[2]),
     .port_reserved (),
-    .port_ready    (port_ready[2])
+    .port_ready    (port_ready[2]),
+    .config_hold   ()
   );
 
   nsh_lane_port #(
@@ -304,7 +311,7 @@ module nsh_classifier
     .reset_n       (port_reset_n),
     .release_lane  (lanes_released),
     .room          (room[3]),
-    .hold          (hold),
+    .hold          (lane_hold),
     .hdr_valid     (hdr_valid[3]),
     .hdr_first     (hdr_first[3]),
     .hdr_last      (hdr_last[3]),
@@ -317,7 +324,8 @@ module nsh_classifier
     .port_tag      (port_tag[3]),
     .port_data     (port_data[3]),
     .port_reserved (),
-    .port_ready    (port_ready[3])
+    .port_ready    (port_ready[3]),
+    .config_hold   ()
   );
 
   // configuration decoder on lane 0
@@ -336,8 +344,7 @@ module nsh_classifier
     .write_first   (write0_first),
     .write_last    (write0_last),
     .write_tag     (write0_tag),
-    .write_data    (write0_data),
-    .config_start  (config_start)
+    .write_data    (write0_data)
   );
 
   // lane fifos
@@ -415,18 +422,18 @@ module nsh_classifier
 
   // dispatcher
   nsh_dispatcher u_dispatcher (
-    .clk          (core_clk),
-    .reset_n      (spine_reset_n),
-    .head_valid   (head_valid),
-    .head_last    (head_last),
-    .head_config  (head_config),
-    .port_valid   (port_valid[LANES-1:1]),
-    .config_start (config_start),
-    .send         (send),
-    .pop          (pop),
-    .pop_counted  (pop_counted),
-    .column_token (column_token),
-    .hold         (hold)
+    .clk            (core_clk),
+    .reset_n        (spine_reset_n),
+    .head_valid     (head_valid),
+    .head_last      (head_last),
+    .head_config    (head_config),
+    .port_valid     (port_valid[LANES-1:1]),
+    .config_written (write0 & write0_config),
+    .send           (send),
+    .pop            (pop),
+    .pop_counted    (pop_counted),
+    .column_token   (column_token),
+    .hold           (hold)
   );
 
   // command for the pipes of columns 2 and 3, loaded while it waits at lane 0's head

@@ -17,10 +17,10 @@ module nsh_config_decoder
   output logic                 write_first,
   output logic                 write_last,
   output logic [TAG_BITS-1:0]  write_tag,
-  output logic [FLIT_BITS-1:0] write_data,
-  output logic                 config_start
+  output logic [FLIT_BITS-1:0] write_data
 );
 
+  logic                 config_start;
   logic                 config_open_q;
   logic [FLIT_BITS-1:0] command_q;
   logic                 command_clk;

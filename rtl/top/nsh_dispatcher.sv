@@ -9,7 +9,7 @@ module nsh_dispatcher
   input  logic                 head_config,
 
   input  logic [LANES-1:1]     port_valid,
-  input  logic                 config_start,
+  input  logic                 config_written,
 
   output logic [PIPES-1:0]     send,
   output logic [LANES-1:0]     pop,
@@ -31,8 +31,6 @@ module nsh_dispatcher
   logic             token_next;
   logic             token_q;
   logic [LANES-1:0] column_token_q;
-  logic [1:0]       pending_q;
-  logic [1:0]       pending_next;
   logic             hold_q;
 
   // pipe pacing below 16 slots
@@ -112,23 +110,14 @@ module nsh_dispatcher
 
   assign pop = {pop_counted[LANES-1:1], pop_counted[0] | token};
 
-  // commands seen and not yet sent; more than one can be taken while the ready is turning
-  always_comb begin
-    pending_next = pending_q;
-    if (config_start && !token) begin
-      pending_next = pending_q + 2'd1;
-    end else if (token && !config_start) begin
-      pending_next = pending_q - 2'd1;
-    end
-  end
-
+  // a command written and not yet sent
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      pending_q <= 2'd0;
       hold_q <= 1'b0;
-    end else begin
-      pending_q <= pending_next;
-      hold_q <= pending_next != 2'd0;
+    end else if (config_written) begin
+      hold_q <= 1'b1;
+    end else if (token) begin
+      hold_q <= 1'b0;
     end
   end
 

@@ -24,7 +24,8 @@ module nsh_lane_port
   output logic [TAG_BITS-1:0]  port_tag,
   output logic [FLIT_BITS-1:0] port_data,
   output logic                 port_reserved,
-  output logic                 port_ready
+  output logic                 port_ready,
+  output logic                 config_hold
 );
 
   logic ready_q;
@@ -104,11 +105,40 @@ module nsh_lane_port
 
   // configuration path identifier, compared ahead of the port register
   if (CONFIG_LANE) begin : g_config
+    logic reserved;
+    logic config_open_q;
+    logic config_packet;
+    logic config_last;
+    logic config_last_q;
+
+    assign reserved = hdr_data[FLIT_BITS-33 -: 24] == CONFIG_SPI;
+
     always_ff @(posedge port_clk) begin
-      port_reserved <= hdr_data[FLIT_BITS-33 -: 24] == CONFIG_SPI;
+      port_reserved <= reserved;
     end
+
+    // A command waits from the cycle after its last flit is taken, so every lane's ready must fall
+    // in that cycle. The hold is raised here, from the flit being taken, and covers the next cycle
+    // too, until the dispatcher's own hold has counted the command.
+    assign config_packet = open_q ? config_open_q : hdr_first & reserved;
+    assign config_last = accept & hdr_last & config_packet;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        config_open_q <= 1'b0;
+        config_last_q <= 1'b0;
+      end else begin
+        if (accept) begin
+          config_open_q <= config_packet & ~hdr_last;
+        end
+        config_last_q <= config_last;
+      end
+    end
+
+    assign config_hold = config_last | config_last_q;
   end else begin : g_data
     assign port_reserved = 1'b0;
+    assign config_hold = 1'b0;
   end
 
   assign port_ready = ready_q;
