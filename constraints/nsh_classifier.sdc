@@ -94,9 +94,9 @@ set core_test_inputs [get_ports $core_scan_in]
 set_input_delay {*}$core_arrival -max [expr {$test_share * $core_period}] $core_test_inputs
 set_input_delay {*}$core_arrival -min 0 $core_test_inputs
 
-# scan_en and scan_mode are static in operation and change only between shift cycles of 10 ns, and they
-# fan out unregistered to clock gates, scan flops and the pipes. the flow, which leaves them free for hold
-# repair, gives them the whole period; sign-off holds both by case analysis in every mode.
+# scan_en fans out unregistered to clock gates, scan flops and the pipes, and changes only in the shift
+# mode, where sign-off times it from the port with both clocks at 10 ns. scan_mode is static through a
+# test and held by case analysis in both sign-off modes. the flow gives both the whole period.
 set test_controls [get_ports {scan_en scan_mode}]
 if {$::timing_mode eq "flow"} {
     set_input_delay {*}$core_arrival -max 0 $test_controls
@@ -113,9 +113,9 @@ set_output_delay {*}$buffer_arrival -min 0 [get_ports $bus_scan_out]
 
 # flow only, where scan_en is left free
 if {$::timing_mode eq "flow"} {
-    # cut scan_en into the bus stages, because it is timed against core_clk and buf_clk is asynchronous to that; sign-off holds scan_en by case analysis instead
+    # cut scan_en into the bus stages, because the flow's two clocks have unrelated periods; sign-off times these paths in the shift mode, where both clocks run at 10 ns
     set_false_path -from [get_ports scan_en] -to [get_clocks buf_clk]
-    # no setup from scan_en and scan_mode, which feed 16,000 pins across the die: sign-off holds both at 0 in func and times every path from them at 10 ns in shift, the only mode in which they change; their hold stays for repair
+    # no setup from scan_en and scan_mode at the functional period across 16,000 pins, because scan_en changes only in the shift mode, where sign-off times its setup and hold at 10 ns, and scan_mode is static through a test; their hold stays for repair
     set_false_path -setup -from $test_controls
 }
 

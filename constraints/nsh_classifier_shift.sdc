@@ -1,4 +1,4 @@
 set ::timing_mode shift
 
-# shift holds scan enable and test mode on
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# test mode held on, scan enable timed from its port
+set_case_analysis 1 [get_ports scan_mode]

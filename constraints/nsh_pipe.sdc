@@ -49,9 +49,9 @@ set inputs [get_ports {rst_n in_* scan_in*}]
 set_input_delay {*}$core_arrival -max $half_period $inputs
 set_input_delay {*}$core_arrival -min 0 $inputs
 
-# scan_en and scan_mode are static in operation and change only between shift cycles of 10 ns, and they
-# fan out unregistered to clock gates and scan flops. the flow, which leaves them free for hold repair,
-# gives them the whole period; sign-off holds both by case analysis in every mode.
+# scan_en fans out unregistered to clock gates and scan flops, and changes only in the shift mode, where
+# sign-off times it from the port at 10 ns. scan_mode is static through a test and held by case analysis
+# in both sign-off modes. the flow gives both the whole period.
 set test_inputs [get_ports {scan_en scan_mode}]
 if {$::timing_mode eq "flow"} {
     set_input_delay {*}$core_arrival -max 0 $test_inputs

@@ -33,8 +33,8 @@ puts $report [format "SLVT %d cells, %.1f%%" $slvt [expr {100.0 * $slvt / $cells
 puts $report [format "utilisation %.1f%% of the core with the pipes, %.1f%% of the core beside them" \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
 
-# The flow's constraints time scan_en and scan_mode against core_clk, which sign-off
-# does in no mode (0 in func, 10 ns in shift); both figures are given.
+# The flow's constraints time scan_en and scan_mode against core_clk at the functional
+# period, while sign-off times scan_en at 10 ns in shift and holds scan_mode; both figures are given.
 puts $report "\nall paths as the flow's constraints give them"
 close $report
 report_wns -digits 1 >> $::env(PLACED_REPORT)
