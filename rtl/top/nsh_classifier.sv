@@ -98,7 +98,6 @@ module nsh_classifier
   logic                              port_reserved;
   logic                              hold;
   logic                              config_hold;
-  logic                              lane_hold;
 
   logic                              write0;
   logic                              write0_config;
@@ -221,9 +220,6 @@ module nsh_classifier
   assign hdr2_ready = hdr_ready[2];
   assign hdr3_ready = hdr_ready[3];
 
-  // every lane's ready falls in the cycle after lane 0 takes a configuration packet's last flit
-  assign lane_hold = hold | config_hold;
-
   nsh_lane_port #(
     .CONFIG_LANE (1'b1)
   ) u_port0 (
@@ -233,7 +229,8 @@ module nsh_classifier
     .reset_n       (port_reset_n),
     .release_lane  (lanes_released),
     .room          (room[0]),
-    .hold          (lane_hold),
+    .hold          (hold),
+    .config_hold   (config_hold),
     .hdr_valid     (hdr_valid[0]),
     .hdr_first     (hdr_first[0]),
     .hdr_last      (hdr_last[0]),
@@ -247,7 +244,7 @@ module nsh_classifier
     .port_data     (port_data[0]),
     .port_reserved (port_reserved),
     .port_ready    (port_ready[0]),
-    .config_hold   (config_hold)
+    .config_taken  (config_hold)
   );
 
   nsh_lane_port #(
@@ -259,7 +256,8 @@ module nsh_classifier
     .reset_n       (port_reset_n),
     .release_lane  (lanes_released),
     .room          (room[1]),
-    .hold          (lane_hold),
+    .hold          (hold),
+    .config_hold   (config_hold),
     .hdr_valid     (hdr_valid[1]),
     .hdr_first     (hdr_first[1]),
     .hdr_last      (hdr_last[1]),
@@ -273,7 +271,7 @@ module nsh_classifier
     .port_data     (port_data[1]),
     .port_reserved (),
     .port_ready    (port_ready[1]),
-    .config_hold   ()
+    .config_taken  ()
   );
 
   nsh_lane_port #(
@@ -285,7 +283,8 @@ module nsh_classifier
     .reset_n       (port_reset_n),
     .release_lane  (lanes_released),
     .room          (room[2]),
-    .hold          (lane_hold),
+    .hold          (hold),
+    .config_hold   (config_hold),
     .hdr_valid     (hdr_valid[2]),
     .hdr_first     (hdr_first[2]),
     .hdr_last      (hdr_last[2]),
@@ -299,7 +298,7 @@ module nsh_classifier
     .port_data     (port_data[2]),
     .port_reserved (),
     .port_ready    (port_ready[2]),
-    .config_hold   ()
+    .config_taken  ()
   );
 
   nsh_lane_port #(
@@ -311,7 +310,8 @@ module nsh_classifier
     .reset_n       (port_reset_n),
     .release_lane  (lanes_released),
     .room          (room[3]),
-    .hold          (lane_hold),
+    .hold          (hold),
+    .config_hold   (config_hold),
     .hdr_valid     (hdr_valid[3]),
     .hdr_first     (hdr_first[3]),
     .hdr_last      (hdr_last[3]),
@@ -325,7 +325,7 @@ module nsh_classifier
     .port_data     (port_data[3]),
     .port_reserved (),
     .port_ready    (port_ready[3]),
-    .config_hold   ()
+    .config_taken  ()
   );
 
   // configuration decoder on lane 0

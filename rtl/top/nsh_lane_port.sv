@@ -10,6 +10,7 @@ module nsh_lane_port
   input  logic                 release_lane,
   input  logic                 room,
   input  logic                 hold,
+  input  logic                 config_hold,
 
   input  logic                 hdr_valid,
   input  logic                 hdr_first,
@@ -25,7 +26,7 @@ module nsh_lane_port
   output logic [FLIT_BITS-1:0] port_data,
   output logic                 port_reserved,
   output logic                 port_ready,
-  output logic                 config_hold
+  output logic                 config_taken
 );
 
   logic ready_q;
@@ -37,8 +38,11 @@ module nsh_lane_port
   logic ready_next;
   logic port_clk;
 
-  // the synchroniser output closes the port on the second edge, before the distributed reset arrives
-  assign hdr_ready = ready_q & sync_reset_n;
+  // The synchroniser output closes the port on the second edge, before the distributed reset
+  // arrives. Lane 0's registered hold closes the port between packets in the cycle after a
+  // configuration packet's last flit, so that lane 0's compare need not reach every lane's ready
+  // register within the cycle.
+  assign hdr_ready = ready_q & sync_reset_n & (open_q | ~config_hold);
   assign accept = hdr_valid & hdr_ready;
 
   // packet framing, flits before a first flit are dropped
@@ -74,7 +78,7 @@ module nsh_lane_port
   end
 
   // ready, held low between packets while a token waits
-  assign ready_next = release_lane & room & pace_ok & (~hold | open_next);
+  assign ready_next = release_lane & room & pace_ok & (~(hold | config_hold) | open_next);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -109,7 +113,6 @@ module nsh_lane_port
     logic config_open_q;
     logic config_packet;
     logic config_last;
-    logic config_last_q;
 
     assign reserved = hdr_data[FLIT_BITS-33 -: 24] == CONFIG_SPI;
 
@@ -117,28 +120,24 @@ module nsh_lane_port
       port_reserved <= reserved;
     end
 
-    // A command waits from the cycle after its last flit is taken, so every lane's ready must fall
-    // in that cycle. The hold is raised here, from the flit being taken, and covers the next cycle
-    // too, until the dispatcher's own hold has counted the command.
+    // a command waits from the cycle after its last flit is taken
     assign config_packet = open_q ? config_open_q : hdr_first & reserved;
     assign config_last = accept & hdr_last & config_packet;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         config_open_q <= 1'b0;
-        config_last_q <= 1'b0;
+        config_taken <= 1'b0;
       end else begin
         if (accept) begin
           config_open_q <= config_packet & ~hdr_last;
         end
-        config_last_q <= config_last;
+        config_taken <= config_last;
       end
     end
-
-    assign config_hold = config_last | config_last_q;
   end else begin : g_data
     assign port_reserved = 1'b0;
-    assign config_hold = 1'b0;
+    assign config_taken = 1'b0;
   end
 
   assign port_ready = ready_q;
