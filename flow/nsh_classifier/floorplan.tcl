@@ -170,6 +170,20 @@ foreach channel {0 2} lanes {{0 1} {2 3}} side {west east} {
     [expr {$centre + $::plan::foot_width / 2.0}] [expr {$::plan::south_row + $foot_height}]] [dict keys $members]
 }
 
+# Lane 0's configuration hold drives every lane's ready, at both channels' feet, so it
+# stands midway between them in the south strip.
+set holds {}
+foreach inst [$block getInsts] {
+  if {[string match {config_hold*} [$inst getName]]} {
+    lappend holds $inst
+  }
+}
+if {[llength $holds] != 1} {
+  utl::error FLW 816 "expected one configuration hold register, found [llength $holds]"
+}
+set centre [::plan::channel_centre 1]
+add_region config_hold [list [expr {$centre - 10.0}] 0 [expr {$centre + 10.0}] $::plan::south_row] $holds
+
 # Bus stages at 17% and 83% of the die, from the segments' budgets, clear of the lane
 # channels' heads and feet.
 set stage_width 30.0

@@ -97,6 +97,7 @@ module nsh_classifier
   logic [LANES-1:0]                  room;
   logic                              port_reserved;
   logic                              hold;
+  logic                              config_last;
   logic                              config_hold;
 
   logic                              write0;
@@ -244,7 +245,7 @@ module nsh_classifier
     .port_data     (port_data[0]),
     .port_reserved (port_reserved),
     .port_ready    (port_ready[0]),
-    .config_taken  (config_hold)
+    .config_last   (config_last)
   );
 
   nsh_lane_port #(
@@ -271,7 +272,7 @@ module nsh_classifier
     .port_data     (port_data[1]),
     .port_reserved (),
     .port_ready    (port_ready[1]),
-    .config_taken  ()
+    .config_last   ()
   );
 
   nsh_lane_port #(
@@ -298,7 +299,7 @@ module nsh_classifier
     .port_data     (port_data[2]),
     .port_reserved (),
     .port_ready    (port_ready[2]),
-    .config_taken  ()
+    .config_last   ()
   );
 
   nsh_lane_port #(
@@ -325,8 +326,19 @@ module nsh_classifier
     .port_data     (port_data[3]),
     .port_reserved (),
     .port_ready    (port_ready[3]),
-    .config_taken  ()
+    .config_last   ()
   );
+
+  // Every lane's ready falls in the cycle after lane 0 takes a configuration packet's last flit.
+  // The hold is registered once, midway between the two lane channels, because lane 0's identifier
+  // compare cannot reach the ready registers at channel C's foot within the cycle.
+  always_ff @(posedge core_clk) begin
+    if (!port_reset_n) begin
+      config_hold <= 1'b0;
+    end else begin
+      config_hold <= config_last;
+    end
+  end
 
   // configuration decoder on lane 0
   nsh_config_decoder u_config (

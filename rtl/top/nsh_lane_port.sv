@@ -26,7 +26,7 @@ module nsh_lane_port
   output logic [FLIT_BITS-1:0] port_data,
   output logic                 port_reserved,
   output logic                 port_ready,
-  output logic                 config_taken
+  output logic                 config_last
 );
 
   logic ready_q;
@@ -39,9 +39,8 @@ module nsh_lane_port
   logic port_clk;
 
   // The synchroniser output closes the port on the second edge, before the distributed reset
-  // arrives. Lane 0's registered hold closes the port between packets in the cycle after a
-  // configuration packet's last flit, so that lane 0's compare need not reach every lane's ready
-  // register within the cycle.
+  // arrives. The configuration hold closes the port between packets in the cycle after lane 0
+  // takes a configuration packet's last flit.
   assign hdr_ready = ready_q & sync_reset_n & (open_q | ~config_hold);
   assign accept = hdr_valid & hdr_ready;
 
@@ -112,7 +111,6 @@ module nsh_lane_port
     logic reserved;
     logic config_open_q;
     logic config_packet;
-    logic config_last;
 
     assign reserved = hdr_data[FLIT_BITS-33 -: 24] == CONFIG_SPI;
 
@@ -127,17 +125,13 @@ module nsh_lane_port
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         config_open_q <= 1'b0;
-        config_taken <= 1'b0;
-      end else begin
-        if (accept) begin
-          config_open_q <= config_packet & ~hdr_last;
-        end
-        config_taken <= config_last;
+      end else if (accept) begin
+        config_open_q <= config_packet & ~hdr_last;
       end
     end
   end else begin : g_data
     assign port_reserved = 1'b0;
-    assign config_taken = 1'b0;
+    assign config_last = 1'b0;
   end
 
   assign port_ready = ready_q;
