@@ -11,6 +11,8 @@ package nsh_bench_pkg;
   localparam int RESULT_TIMEOUT = 600;
   localparam int CONFIG_WINDOW = 8;
   localparam int LATENCY_LIMIT = 20;
+  localparam int CONFIG_LATENCY = 19;
+  localparam int READY_LEAD = 14;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int BUF_RESET_CYCLES = 8;
   localparam int READY_TIMEOUT = 64;
@@ -108,12 +110,13 @@ package nsh_bench_pkg;
     longint packets_dropped = 0;
     longint bus_words = 0;
 
-    // lane transfers of the last core edge, and the latency of every checked result
+    // lane transfers of the last core edge, and the latency and cycle of every checked result
     bit [LANES-1:0] edge_offered;
     bit [LANES-1:0] edge_taken;
     bit [LANES-1:0] edge_first;
     int edge_packet [LANES];
     int result_latency [int];
+    longint result_cycle [int];
 
     // background traffic
     bit traffic_on [LANES];
@@ -450,6 +453,7 @@ package nsh_bench_pkg;
       results_checked++;
       latency = int'(cycle - e.last_cycle);
       result_latency[e.packet] = latency;
+      result_cycle[e.packet] = cycle;
 
       // a read of an SRAM entry that a reset left old or new
       if (e.lazy && model.epoch(e.lazy_table, e.lazy_index) == e.lazy_epoch) begin
@@ -1867,8 +1871,8 @@ package nsh_bench_pkg;
       return 1'b1;
     endfunction
 
-    // every offered flit is taken up to the configuration packet's last flit, and no lane starts a packet in the
-    // next cycle, in which its command waits
+    // every offered flit is taken up to the configuration packet's last flit, no lane starts a packet while its
+    // command waits, and every lane is ready again from READY_LEAD cycles before the command's result
     task watch_command(int command, string name, bit [LANES-1:0] streaming);
       longint first_cycle;
       longint last_cycle;
@@ -1876,6 +1880,12 @@ package nsh_bench_pkg;
       int stuck;
       int stalls [LANES];
       bit [LANES-1:0] missing;
+      longint start_cycle [$];
+      int start_lane [$];
+      int start_packet [$];
+      longint seen_cycle [$];
+      bit [LANES-1:0] seen_ready [$];
+      bit [LANES-1:0] seen_offered [$];
 
       first_cycle = -1;
       last_cycle = -1;
@@ -1886,7 +1896,9 @@ package nsh_bench_pkg;
         stalls[i] = 0;
       end
 
-      while (last_cycle < 0 || cycle <= last_cycle + 1 || !lanes_drained()) begin
+      // the result decides the window, so keep watching until it is in
+      while (last_cycle < 0 || cycle <= last_cycle + 1 || !lanes_drained()
+             || (!result_latency.exists(command) && cycle <= last_cycle + RESULT_TIMEOUT)) begin
         @(negedge vif.core_clk);
         if (edge_taken[0] && edge_packet[0] == command) begin
           flits++;
@@ -1899,6 +1911,22 @@ package nsh_bench_pkg;
         end
         if (verbose && first_cycle >= 0) begin
           $display("cycle %0d: %s, offered %b ready %b taken %b", cycle, name, edge_offered, hdr_ready, edge_taken);
+        end
+
+        // lane record for the window checks
+        if (first_cycle >= 0) begin
+          seen_cycle.push_back(cycle);
+          seen_ready.push_back(hdr_ready);
+          seen_offered.push_back(edge_offered);
+        end
+        if (last_cycle >= 0 && cycle > last_cycle) begin
+          for (int i = 0; i < LANES; i++) begin
+            if (edge_taken[i] && edge_first[i]) begin
+              start_cycle.push_back(cycle);
+              start_lane.push_back(i);
+              start_packet.push_back(edge_packet[i]);
+            end
+          end
         end
 
         // throughput while no command waits
@@ -1942,7 +1970,67 @@ package nsh_bench_pkg;
           $display("cycle %0d: lane %0d stalled in %0d cycles from the first to the last flit of the %s", cycle, i, stalls[i], name);
         end
       end
+
+      // The simulator folds last_cycle back to its initial value after this loop, so the check takes the
+      // command's cycles from the scoreboard instead.
+      check_ready_return(command, name, start_cycle, start_lane, start_packet, seen_cycle, seen_ready, seen_offered);
     endtask
+
+    function void check_ready_return(int command, string name, longint start_cycle [$], int start_lane [$], int start_packet [$],
+                                     longint seen_cycle [$], bit [LANES-1:0] seen_ready [$], bit [LANES-1:0] seen_offered [$]);
+      longint last_cycle;
+      longint result_at;
+      longint return_cycle;
+      bit [LANES-1:0] started;
+      bit [LANES-1:0] low;
+      bit returned;
+
+      // a missing result is reported with the command's other results
+      if (!result_cycle.exists(command)) begin
+        return;
+      end
+      result_at = result_cycle[command];
+      last_cycle = result_at - result_latency[command];
+      return_cycle = result_at - READY_LEAD;
+      started = '0;
+      low = '0;
+      returned = 1'b0;
+
+      // no packet starts before ready is due back
+      foreach (start_cycle[k]) begin
+        if (start_cycle[k] < return_cycle) begin
+          started[start_lane[k]] = 1'b1;
+          fail($sformatf("%s started in cycle %0d while the command waits; the %s took its last flit in cycle %0d and gave its result in cycle %0d, so no lane starts before cycle %0d",
+                         lane_text(start_lane[k], start_packet[k]), start_cycle[k], name, last_cycle, result_at, return_cycle));
+        end
+      end
+
+      // every lane ready from READY_LEAD cycles before the result, so a held flit goes in that very cycle
+      foreach (seen_cycle[k]) begin
+        if (seen_cycle[k] == return_cycle) begin
+          returned = 1'b1;
+          for (int i = 0; i < LANES; i++) begin
+            if (!seen_offered[k][i] && !started[i]) begin
+              fail($sformatf("bench: lane %0d offers no flit in cycle %0d, %0d cycles before the result of the %s", i, seen_cycle[k],
+                             READY_LEAD, name));
+            end
+          end
+        end
+        if (seen_cycle[k] >= return_cycle) begin
+          for (int i = 0; i < LANES; i++) begin
+            if (!seen_ready[k][i] && !low[i]) begin
+              low[i] = 1'b1;
+              fail($sformatf("lane %0d: hdr_ready 0 in cycle %0d%s; the %s took its last flit in cycle %0d and gave its result in cycle %0d, so every lane is ready from cycle %0d",
+                             i, seen_cycle[k], seen_offered[k][i] ? " with a flit offered" : "", name, last_cycle, result_at,
+                             return_cycle));
+            end
+          end
+        end
+      end
+      if (!returned) begin
+        fail($sformatf("bench: cycle %0d, %0d cycles before the result of the %s, not watched", return_cycle, READY_LEAD, name));
+      end
+    endfunction
 
     function void check_command_results(int command, int data [$]);
       if (!result_latency.exists(command)) begin
@@ -1983,6 +2071,12 @@ package nsh_bench_pkg;
       watch_command(command, "one-flit read", 4'b0000);
       wait_idle(4'b1111);
       check_command_results(command, data);
+
+      // no other lane busy in the read's last cycle and no earlier command
+      if (result_latency.exists(command) && result_latency[command] != CONFIG_LATENCY) begin
+        fail($sformatf("%s: result %0d cycles after its last flit, specified %0d without contention", lane_text(0, command),
+                       result_latency[command], CONFIG_LATENCY));
+      end
 
       // three-flit read spread over 19 cycles, lanes 1 to 3 streaming one-flit packets
       data.delete();
