@@ -152,7 +152,11 @@ Port budgets are shares of the clock period, counted from the mean clock arrival
      - ``buf_clk``
      - 50%
      - 0
-   * - ``scan_en``, ``scan_mode``
+   * - ``scan_en``
+     - ``core_clk``, in the shift mode
+     - 50% of 10 ns
+     - 0
+   * - ``scan_mode``
      - static
      - held at 0 in the functional mode and at 1 in the shift mode
      -
@@ -219,14 +223,14 @@ Both resets are active low and asynchronous at the pins. Each is taken through a
 
 1. At power-up, hold ``core_rst_n`` low for at least 16 ``core_clk`` cycles and ``buf_rst_n`` low for at least 8 ``buf_clk`` cycles, with both clocks running.
 2. Release the resets in either order and at any phase. ``hdrN_ready`` rises at most 64 ``core_clk`` cycles after the first edge that samples ``core_rst_n`` at 1. The bus passes words from the fourth ``buf_clk`` edge that samples ``buf_rst_n`` at 1.
-3. After reset the pairs are invalid, the extractors disabled and the rule-enable register 0, so no packet hits. Match rows and actions are undefined after power-up and kept across a core reset. Write the pairs, the extractors and every match row and action of a rule before enabling the rule.
+3. After reset the pairs are invalid, the extractors disabled and the rule-enable register 0, and every pair and extractor reads 0, so no packet hits. Match rows and actions are undefined after power-up and kept across a core reset. Write the pairs, the extractors and every match row and action of a rule before enabling the rule.
 
 The full behaviour of each reset against transfers in progress is given in the Interface document (Resets). Inside the top, each pipe's ``rst_n`` comes from the top's reset tree two registers after the core synchroniser, and the pipe registers it once more. With ``scan_mode`` at 1 the pipe's reset follows its ``rst_n`` pin directly, so the tester controls it during capture. While the chains shift, both resets are held released.
 
 Scan
 ----
 
-The scan flops are the library's ``SDFH`` flops, swapped in after the floorplan and stitched by location after global placement. They have only an inverted output, so the shift data inverts at every stage of a chain. The reset synchronisers are kept out of the chains. Clock gates take their test enable from ``scan_en``.
+The scan flops are the library's ``SDFH`` flops, swapped in after the floorplan and stitched by location after global placement. They have only an inverted output, so the shift data inverts at every stage of a chain. The reset synchronisers and the configuration hold register (``config_hold``) are kept out of the chains. Clock gates take their test enable from ``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +256,7 @@ The scan flops are the library's ``SDFH`` flops, swapped in after the floorplan 
      - ``buf_clk``
      - the flops of the two bus stages
 
-In operation ``scan_en`` and ``scan_mode`` are static at 0, and the functional mode holds them there by case analysis. In the shift mode both are 1 and both clocks run at 10 ns. In the release run's floorplan and scan checks (Release 1.0, Own checks), the pipe's eight chains held 825 to 830 flops and the top's 88 chains 511 to 838 of the top's own flops, each on one clock, against a plan of at most about 1,000 flops a chain (Design plan, Test). A top chain through a pipe adds that pipe chain's flops; the scan shift check shifted every chain end to end (4,270 cycles at the top).
+In operation ``scan_en`` and ``scan_mode`` are static at 0, and the functional mode holds them there by case analysis. In the shift mode ``scan_mode`` is held at 1 and both clocks run at 10 ns, in phase. ``scan_en`` changes there between shift and capture, and sign-off times it from its pin to every scan flop, clock gate and pipe of both clocks against ``core_clk``, with half the period outside the block. In the release run's floorplan and scan checks (Release 1.0, Own checks), the pipe's eight chains held 825 to 830 flops and the top's 88 chains 511 to 838 of the top's own flops, each on one clock, against a plan of at most about 1,000 flops a chain (Design plan, Test). A top chain through a pipe adds that pipe chain's flops; the scan shift check shifted every chain end to end (4,270 cycles at the top).
 
 Routing layers and keep-outs
 ----------------------------
@@ -319,7 +323,7 @@ Hand-off views
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - written from the final database with every corner's parasitics, the port budgets resolved against the routed clock tree, and then read at each corner on the netlist, where any warning or error rejects the file
 
-The top's timing views include the input driver (a ``BUFx4``) in their input arcs, because the top's constraints set it in every mode. Beside the views, ``build/handoff/reports/`` holds each level's last sign-off report and the own checks' reports, and ``build/handoff/MANIFEST.txt`` lists every view with its size, each sign-off verdict with its failed, open and unrun checks, and each report with its date, marking those older than the final database. A missing or empty view makes the target fail. A missing report is listed, not fatal.
+The timing views of both levels carry no input driver in their input arcs, because the view script reads the constraints without a driving cell. The chip team counts its own driver into the input budget. Beside the views, ``build/handoff/reports/`` holds each level's last sign-off report and the own checks' reports, and ``build/handoff/MANIFEST.txt`` lists every view with its size, each sign-off verdict with its failed, open and unrun checks, and each report with its date, marking those older than the final database. A missing or empty view makes the target fail. A missing report is listed, not fatal.
 
 Aged view
 ~~~~~~~~~

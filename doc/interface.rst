@@ -134,7 +134,7 @@ In each lane and result port name, N is the lane number, 0 to 3.
      - per chain
      - scan chain outputs
 
-A lane transfer takes place in a cycle in which ``hdrN_valid`` and ``hdrN_ready`` are both 1. The sender must hold a flit and its other inputs unchanged until it is taken. ``hdrN_ready`` comes from a register and doesn't depend on ``hdrN_valid`` in the same cycle. Results have no back-pressure. The pass-through bus has no handshake: a word is taken in every ``buf_clk`` cycle in which ``pb_in_valid`` is 1.
+A lane transfer takes place in a cycle in which ``hdrN_valid`` and ``hdrN_ready`` are both 1. The sender must hold a flit and its other inputs unchanged until it is taken. ``hdrN_ready`` comes from registers and doesn't depend on ``hdrN_valid`` in the same cycle. Results have no back-pressure. The pass-through bus has no handshake: a word is taken in every ``buf_clk`` cycle in which ``pb_in_valid`` is 1.
 
 Packets
 -------
@@ -237,9 +237,9 @@ Other bytes are ignored.
 
 Every command, read or write, goes to all eight pipes in one cycle, so their tables stay equal. Exactly one pipe returns the result: the pipe that byte 9 names for a read, and pipe 0 for any other command. A read returns that pipe's copy. A command with an unknown opcode or table, or an index out of its table's range, changes nothing.
 
-Every configuration packet gives exactly one result, on result stream 0, in lane 0's packet order. Its tag is the packet's tag, hit is 1 when the command was carried out and 0 otherwise, rule is 0, and action is the read value for a read and 0 otherwise.
+Every configuration packet gives exactly one result, on result stream 0, in lane 0's packet order. Its tag is the packet's tag, hit is 1 when the command was carried out and 0 otherwise, rule is 0, and action is the read value for a read that is carried out and 0 otherwise.
 
-After reset the pairs are invalid, the extractors disabled and the rule-enable register 0, so no packet hits. Reset leaves the match rows and actions as they were, and their contents are undefined after power-up. Software writes every match row and action of a rule before it enables the rule.
+After reset the pairs are invalid, the extractors disabled and the rule-enable register 0, and every pair and extractor reads 0, so no packet hits. Reset leaves the match rows and actions as they were, and their contents are undefined after power-up. Software writes every match row and action of a rule before it enables the rule.
 
 Ordering and shared resources
 -----------------------------
@@ -260,7 +260,7 @@ In the table, before and after compare cycles, so a flit accepted in the same cy
    * - configuration packet and data packets on lane 0
      - a data packet before it in lane 0 sees none of its write, and one after it sees all of it
    * - configuration write and data packets on lanes 1 to 3
-     - a packet whose last flit was accepted before the configuration packet's first flit sees none of the write. A packet whose first flit was accepted 8 or more cycles after the configuration packet's last flit sees all of it. A packet in between sees either all of it or none of it. Where several writes are pending, the writes that a packet sees are the first ones in lane 0's order
+     - a packet whose first flit was accepted no later than the configuration packet's last flit sees none of the write, and a packet whose first flit was accepted later sees all of it
    * - write and a later read of the same entry
      - the read returns the written value, even directly behind the write, since both go through lane 0 in order and every pipe holds the same copy. A read returns the entry as left by every command before it on lane 0 and by none after it. A match row or action not written since power-up reads as an undefined value
    * - configuration write and lookups in flight
@@ -268,12 +268,14 @@ In the table, before and after compare cycles, so a flit accepted in the same cy
    * - changing one rule
      - each write is atomic on its own. To change rule r without a window in which a mix of old and new rows hits, write the new rule at a free index s, then enable s and clear r in one write of the rule-enable register. Because the lowest matching rule wins, s must keep r's priority against every rule that overlaps it: no rule between s and r may match a key that the rule matches. If no such index is free, the rules between are first moved one at a time by the same method
    * - configuration packet and packet starts
-     - a command waits from the cycle after its packet's last flit is taken. While it waits, no lane starts a new packet, lane 0's next packet included. Packets already started are finished first, including their gaps, and the command then goes to all eight pipes in one cycle with no flit. Lanes start again in the next cycle. ``hdrN_ready`` can fall while a command waits, but never while the lane's packet at the dispatcher is unfinished, so a started packet can always finish
+     - a command waits from the cycle after its packet's last flit is taken. While it waits, no lane starts a new packet, lane 0's next packet included. Packets already started are finished first, including their gaps, and the command then goes to all eight pipes in one cycle with no flit. ``hdrN_ready`` is 1 again from 14 cycles before the command's result. ``hdrN_ready`` can fall while a command waits, but never while the lane's packet at the dispatcher is unfinished, so a started packet can always finish
 
 Latency and throughput
 ----------------------
 
-Without contention, a packet's result is valid 18 ``core_clk`` cycles after the cycle in which its last flit was accepted (``TOP_LATENCY`` in ``nsh_pkg``). The limit is 20. The classifier accepts a flit on every lane in every cycle while no configuration command waits.
+Without contention, a data packet's result is valid 18 ``core_clk`` cycles after the cycle in which its last flit was accepted (``TOP_LATENCY`` in ``nsh_pkg``), and a configuration packet's result 19 cycles after. The limit is 20. A configuration packet is without contention when no other lane takes a flit in the cycle of its last flit or has a packet in progress then, and no earlier command waits. The classifier accepts a flit on every lane in every cycle while no configuration command waits.
+
+At 8 slots a data packet's result comes after 19 cycles, and ``hdrN_ready`` is 0 in the cycle after a flit that is not its packet's last. A configuration packet's result still comes after 19 cycles.
 
 Resets
 ------
@@ -286,12 +288,12 @@ Resets
      - effect
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
-     - every lane, the dispatcher, the collector and all eight pipes return to their reset state. ``hdrN_ready`` and ``resN_valid`` are 0 from the second ``core_clk`` edge after ``core_rst_n`` falls until the lanes are released, after the pipes, at most 64 ``core_clk`` cycles after the first edge that samples ``core_rst_n`` at 1. A result that leaves before the second edge is valid. Every other packet in flight, and every flit accepted after ``core_rst_n`` falls, gives no result. A configuration command whose result has not left may or may not have been carried out, so a match row or action that it writes holds either its old or its new value. The bus is not affected
+     - every lane, the dispatcher, the collector and all eight pipes return to their reset state. ``hdrN_ready`` and ``resN_valid`` are 0 from the second ``core_clk`` edge after ``core_rst_n`` falls until the lanes are released, after the pipes, at most 64 ``core_clk`` cycles after the first edge that samples ``core_rst_n`` at 1. A result that leaves before the second edge is valid. Results due before that edge leave. Every other packet in flight, and every flit accepted after ``core_rst_n`` falls, gives no result. A configuration command whose result has not left may or may not have been carried out, so a match row or action that it writes holds either its old or its new value. The bus is not affected
    * - ``buf_rst_n``
      - 8 ``buf_clk`` cycles
      - both bus stages are emptied. ``pb_out_valid`` is 0 from the second ``buf_clk`` edge after ``buf_rst_n`` falls, and a word that leaves before that edge is correct. Counting the ``buf_clk`` edges that sample ``buf_rst_n`` at 1, the words offered at the first two are discarded, the word at the third is either discarded or passed, and every later word is passed. The classifier is not affected
 
-Both resets are taken through a two-stage synchroniser on their own clock for assertion and release, so they may change at any time. Every register enters and leaves reset on a clock edge. After a core reset, each lane accepts and discards flits until one with ``hdrN_first`` = 1, so a packet that the reset interrupted yields no result, even where the sender resumes it. While a packet is in progress, ``hdrN_first`` is ignored.
+Both resets are taken through a two-stage synchroniser on their own clock for assertion and release, so they may change at any time. Every register enters and leaves reset on a clock edge. After a core reset, each lane accepts and discards flits until one with ``hdrN_first`` = 1, so a packet that the reset interrupted yields no result, even where the sender resumes it, unless a resumed flit carries ``hdrN_first`` = 1, which starts a packet. While a packet is in progress, ``hdrN_first`` is ignored.
 
 Ports of the pipe
 -----------------
