@@ -34,9 +34,11 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_post.tcl
 
-# scan flops are swapped in after the floorplan; the reset synchronisers stay plain
+# Scan flops are swapped in after the floorplan. The reset synchronisers stay plain, and so does
+# the configuration hold, whose one-cycle path from lane 0's pins to lane 3's ready pin crosses
+# the south strip and cannot spare a scan flop's longer clock-to-output and setup.
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
-export SCAN_KEEP_OUT = *reset_sync*.*
+export SCAN_KEEP_OUT = *reset_sync*.* config_hold*
 
 # placement
 export PLACE_DENSITY ?= 0.55
