@@ -79,6 +79,7 @@ models=(tb/cells/*.sv tb/macros/*.sv)
 if ! python3 tb/scan/scan_bench.py --top "$level" --netlist "$netlist" --chains "$chains" "${blocks[@]}" \
         --cells "$work/cells.v" --models "${models[@]}" "${clocks[@]}" \
         --keep-off '*reset_sync*=reset synchroniser, kept plain by the scan swap' \
+        --keep-off 'config_hold*=configuration hold, kept plain by the scan swap for its one-cycle path across the south strip' \
         --out "$work" > "$work/structure.log" 2>&1; then
     tail -n 5 "$work/structure.log"
     echo "FAIL $level/structure: the chain trace stopped, see $work/structure.log" >> "$work/results.txt"
