@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan and the requirements added cases S1 to S5. The rows A1 to A4 come from the layouts. The lane channels that replaced the crossings over the pipes (A2) were read by a reader who had no part in the change and was given only the plan, the interface document and the locked limits, which added C1 to C10. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it.
+The plan was reviewed before design work by readers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan and the requirements added cases S1 to S5. The rows A1 to A5 come from the layouts. The lane channels that replaced the crossings over the pipes (A2) were read by a reader who had no part in the change and was given only the plan, the interface document and the locked limits, which added C1 to C10. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +117,11 @@ The plan was reviewed before design work by readers who had no part in it and we
      - serious
      - An own check, ``make check-ir-top``, draws the pipes' current along their straps. It reads 1.4 to 2.0% at the pipes. The worst drop is then in the top's own logic: 4.1% on VDD and 9.2% on VSS in the south strip, where the 2,096 crossing drivers stand in eight rows, and the spine's south edge. Open: the strips' grid and the spread of the crossing drivers.
      - whole sign-off run 3 of the top, ``ir`` and ``drc``; ``make check-ir-top`` on its layout
+   * - A5
+     - Every lane's ready must fall in the cycle after lane 0 takes a configuration packet's last flit. That is a one-cycle path from lane 0's pins at channel A's foot through the service path identifier compare to the ready pins of lanes 2 and 3 at channel C's foot, about 590 um, with 40% of the period outside the block at each end. Driving every ready register from the compare missed setup by 219.3 ps at global route.
+     - serious
+     - One plain register (``config_hold``) in the south strip under the clock channel holds the taking of the flit for a cycle. Each lane gates its ready output with it and holds its ready register from it in the next cycle. Open: the path into the register misses by 40.2 ps in whole run 9 of the top.
+     - bench run ``test=config_gap``; whole run 9 of the top, ``slack``; signoff/pending
    * - C1
      - The plan balances the lane port registers to the pipes' port registers, about 440 ps down the tree. Measured from an ideal clock at the pin, ``hdrN_ready`` would take 440 + 60 + 216 + 45 ps against 393 ps, the results 694 ps against 324 ps, and every lane input would need about 200 ps of hold repair at FF. The plan did not say which clock the port budgets count from, nor that the result merge registers and the ready's synchroniser are port registers.
      - serious
