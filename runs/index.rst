@@ -246,5 +246,75 @@ Each row is a run that decided something. Slack is at ``SS_aged`` for setup and 
      - 0
      - 19,837 (cells)
      - nsh_classifier_grid_edge.rst
+   * - top flow 31
+     - ``nsh_classifier``
+     - commit eb81c3a: lane 0's identifier compare into every lane's ready register; global route
+     - -219.3 (flow)
+     - -9,340 (flow)
+     -
+     -
+     -
+     -
+     - nsh_classifier_config_hold.rst
+   * - top flow 32
+     - ``nsh_classifier``
+     - commit f3e7b53: the hold register in lane 0's port; global route
+     - -459.7 (flow)
+     - -88,791 (flow)
+     -
+     -
+     -
+     -
+     - nsh_classifier_config_hold.rst
+   * - top flow 33
+     - ``nsh_classifier``
+     - commit c23d2b2: the hold register at the top, in a region under the clock channel, a scan flop; detailed route
+     - -540.8 (flow, global route); -145.1 (flow, routed)
+     - -13,974 (flow, global route)
+     -
+     - 3,676 tracks, 1,768 edges short, at the end of global routing
+     -
+     -
+     - nsh_classifier_config_hold.rst
+   * - top flow 34 and whole run 9
+     - ``nsh_classifier``
+     - commit fa27a39: the hold register a plain flop; ``signoff run --only slack,electrical``; ``signoff run -j 10 --record``
+     - -74.6 (flow, global route); -40.2 (sign-off, 15 endpoints)
+     - -3,880 (flow, global route); -97.1 (sign-off)
+     - +10.1 (sign-off)
+     - 638 tracks at the end of global routing
+     - 0
+     - 20,188 (cells)
+     - nsh_classifier_config_hold.rst
+   * - top flow 35, trial
+     - ``nsh_classifier``
+     - flow 34 with the hold register's region 64 um west; global route; not kept
+     - -259.2 (flow)
+     - -39,452 (flow)
+     -
+     - 410 tracks
+     -
+     -
+     - nsh_classifier_config_hold.rst
+   * - top flow 36, trial
+     - ``nsh_classifier``
+     - flow 34 with the region 80 um west and BUFx12f port buffers on lane 0's compare inputs and the ready outputs; global route; not kept
+     - -531.1 (flow)
+     - -50,308 (flow)
+     -
+     - 4,022 tracks, 2,356 edges short
+     -
+     -
+     - nsh_classifier_config_hold.rst
+   * - top ECO trial on flow 34
+     - ``nsh_classifier``
+     - the routed flow 34 with the hold register moved 110 um west and those port buffers made BUFx12f, then the ECO stage's rounds; stopped after round 2; not kept
+     - -148.2 (flow, round 1)
+     - -1,415 (flow, round 1)
+     -
+     -
+     -
+     -
+     - nsh_classifier_config_hold.rst
 
 Sign-off figures are also in ``runs/signoff.csv``, written by ``signoff run --record``.
