@@ -148,4 +148,4 @@ Own checks on build 4
      - 19 of 23: setup -68.81 ps (1,725 endpoints), insertion 764.0 ps, boundary skew 115.61 ps (SS_aged) and 64.43 ps (FF); hold +11.77 ps
      - 20 of 23: -7.28 ps, 716.0 ps, 61.39 ps; hold +7.64 ps
 
-The integration run was not tried on this layout.
+A second build of the top from the same commit in a folder of its own (``make nsh_classifier_final TOP_BUILD=build/top8``) gave the same final DEF (md5 c276bc717d1279428d35559f00203b1b). The integration run was not tried on this layout.

@@ -95,4 +95,4 @@ Every check that does not pass stands in `signoff/pending` with its reason and f
 - A configuration command now waits alone: lane 0 takes no packet while one waits, so back-to-back commands take about five cycles each without contention, and the configuration-heavy bench runs take more cycles than before (`config` 9,068 against 4,970 at 16 slots). At 8 slots the bench's `latency`, `workload` and `tlv_chains` runs fail on their 16-slot figures (an 18-cycle latency, full throughput, and the watchdog's 40,000 cycles, which `tlv_chains` passed on the RTL of commit 96e9e3c); `config_gap` passes there.
 - Mutants: two survivors at the top, `u_command_east.copy_data[461]` (a byte that every pipe ignores) and the reset of pipe 4's `res_valid` (hidden at the ports by the result registers' own reset). The pipe's survivor of the release run is caught by a directed round of the TLV chain test.
 - The hand-off views were built from the release layout and were not rebuilt from the later layouts.
-- The integration run of commit 96e9e3c passed in 6,331 s; the integration run has not been tried on the layout of commit fa27a39.
+- The integration run of commit 96e9e3c passed in 6,331 s; the integration run has not been tried on the layout of commit fa27a39, whose top a second build in its own folder rebuilt to the same final DEF.
