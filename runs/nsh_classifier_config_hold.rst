@@ -115,7 +115,7 @@ The rest of whole run 9, 6,884 s in all::
     SIGNOFF FAIL nsh_classifier (not signed off): 26 passed; failed: slack, clocks; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
     figures: ... setup_slack_ns=-0.040205 hold_slack_ns=0.010148 timed_endpoints=95109
 
-The static drop reads as in whole run 8 (13.36% on VDD at ``u_pipe7``, 12.49% on VSS at ``u_pipe4``, and in the top's own cells 63.9 mV, 9.1%, on VDD at the north-east corner and 66.4 mV, 9.5%, on VSS at the north-west corner). The slack, port-skew, drop, flat-timing, trunk-wire and own-drop misses stand in ``signoff/pending``.
+The static drop reads as in whole run 8 (13.36% on VDD at ``u_pipe7``, 12.49% on VSS at ``u_pipe4``, and in the top's own cells 63.9 mV, 9.1%, on VDD at the north-east corner and 66.4 mV, 9.5%, on VSS at the north-west corner). The slack, port-skew, drop, flat-timing, trunk-wire and own-drop misses stand in ``signoff/pending``. With those rows, ``signoff run signoff/nsh_classifier.toml --only slack,clocks -j 10`` on the same layout reads both checks open (``OPEN  slack  35 of 36``, ``OPEN  clocks  14 of 16``).
 
 Own checks on build 4
 ---------------------
