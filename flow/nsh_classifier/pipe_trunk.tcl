@@ -114,34 +114,59 @@ foreach iterm [$root_net getITerms] {
   }
 }
 set trunk_root [get_pins pipe_trunk_root/A]
-# A delay cell moves the offset by about 28 ps, so it can step over the window and the
-# loop would then alternate between the trees. It stops at a change of side within 20 ps.
-set last_side ""
-for {set added 0} {$added < 40} {incr added} {
+
+# A delay cell goes in at the root of the tree that arrives early: the top's tree when its
+# registers come less than the latency after the pipe pins, else the pipes' trunk. Each
+# cell is sized by trial among the buffers below, to the size that lands nearest the
+# latency, and a cell that brings no gain of 2 ps is taken out again. Cells go in at one
+# root only: a cell at the other root would delay both trees, and with them the pipes'
+# insertion, for a few ps of balance.
+set delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+proc balance_error {top_pins pipe_pins latency} {
   estimate_parasitics -placement
-  set offset [expr {[mean_arrival $top_pins] - [mean_arrival $pipe_pins]}]
-  utl::info FLW 864 [format "top registers %.1f ps after the pipe pins, against %.1f ps" $offset $port_latency]
-  set side [expr {$offset > $port_latency ? "late" : "early"}]
-  if {abs($offset - $port_latency) < 12.0 || ($side ne $last_side && $last_side ne "" && abs($offset - $port_latency) < 20.0)} {
+  return [expr {[mean_arrival $top_pins] - [mean_arrival $pipe_pins] - $latency}]
+}
+set side ""
+for {set added 0} {$added < 8} {incr added} {
+  set error [balance_error $top_pins $pipe_pins $port_latency]
+  utl::info FLW 864 [format "top registers %.1f ps after the pipe pins, against %.1f ps" \
+    [expr {$error + $port_latency}] $port_latency]
+  if {abs($error) < 5.0} {
     break
   }
-  set last_side $side
-  if {$side eq "late"} {
-    set load $trunk_root
-    set cell $delay_cell
-  } else {
-    set load $tree_root
-    set cell $root_delay_cell
+  set this_side [expr {$error > 0 ? "trunk" : "tree"}]
+  if {$side ne "" && $this_side ne $side} {
+    break
   }
+  set side $this_side
+  set load [expr {$side eq "trunk" ? $trunk_root : $tree_root}]
   set load_net [get_nets -of_objects [lindex $load 0]]
   set location [list [expr {[::plan::channel_centre 1] + 2.0 + 1.5 * $added}] [expr {$spine_y - 3.0}]]
-  insert_buffer -buffer_cell $cell -net $load_net -load_pins $load -location $location \
+  insert_buffer -buffer_cell [lindex $delay_cells 0] -net $load_net -load_pins $load -location $location \
     -buffer_name core_clk_delay_${added}_ -net_name core_clk_delay_${added}_
-  set load [get_pins core_clk_delay_${added}_*/A]
-  if {$side eq "late"} {
-    set trunk_root $load
+  set cell_pin [get_pins core_clk_delay_${added}_*/A]
+  set inst [get_cells -of_objects $cell_pin]
+  set best ""
+  set best_error [expr {abs($error) - 2.0}]
+  foreach master $delay_cells {
+    replace_cell $inst $master
+    set trial [balance_error $top_pins $pipe_pins $port_latency]
+    utl::info FLW 865 [format "delay cell %s at the %s root: %.1f ps off" $master $side $trial]
+    if {abs($trial) < $best_error} {
+      set best $master
+      set best_error [expr {abs($trial)}]
+    }
+  }
+  if {$best eq ""} {
+    remove_buffers $inst
+    break
+  }
+  replace_cell $inst $best
+  if {$side eq "trunk"} {
+    set trunk_root $cell_pin
   } else {
-    set tree_root $load
+    set tree_root $cell_pin
   }
 }
 detailed_placement
