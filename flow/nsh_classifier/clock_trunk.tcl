@@ -13,6 +13,7 @@ set trunk_buffer BUFx16f_ASAP7_75t_L
 # first branches beside the pin and climbed the channel again from there.
 # the island, kept free during placement, is opened for the trunk
 set island_box [::plan::island_inner_box]
+set ::island_box $island_box
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $island_box} {
