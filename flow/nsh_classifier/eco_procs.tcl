@@ -41,6 +41,17 @@ proc net_pins {block} {
   return $pins
 }
 
+# the faults that the router's last report lists
+proc route_faults {report} {
+  if {![file readable $report]} {
+    error "no routing report $report"
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
 # Each round repairs against the last extraction. Rerouted nets can take a longer path
 # than the estimate that repaired them, so the next round looks at them again. STEM names
 # the reports; FIRST_ROUND_EDIT is a command that the first round runs before its repairs.
@@ -112,9 +123,20 @@ proc eco_rounds {spef stem {first_round_edit {}}} {
       break
     }
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$stem.rpt
-    detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1
+    set report $::env(REPORTS_DIR)/${stem}_drc.rpt
+    detailed_route -output_drc $report -verbose 1
+    # The router stops when its count of faults no longer falls, and the design then counts
+    # as routed although shorts and spacing faults are left, which the final extraction
+    # refuses. A further call goes on from its wires.
+    for {set again 0} {$again < 3 && [route_faults $report] > 0} {incr again} {
+      puts "ECO round $round: [route_faults $report] routing faults left, the router goes on"
+      detailed_route -output_drc $report -verbose 1
+    }
     if {![design_is_routed]} {
       error "ECO round $round left unrouted nets"
+    }
+    if {[route_faults $report] > 0} {
+      error "ECO round $round left [route_faults $report] routing faults ($report)"
     }
     filler_placement $::env(FILL_CELLS)
     check_placement
