@@ -1,7 +1,7 @@
 # Second timing ECO on the routed top, after eco.tcl: port registers whose clock ends far
 # before the others' are balanced, clock gates whose enable or registers' inputs are short
-# are clocked later, and setup is repaired again, against budgets that count from the
-# routed clock tree.
+# are clocked later, then registers whose inputs still miss, and setup is repaired again,
+# against budgets that count from the routed clock tree.
 #
 # The database is read without the SDC that the first ECO wrote: that one holds the
 # reference pin of the port budgets as it was chosen from the placement's estimate, some
@@ -28,6 +28,8 @@ set ::port_clock_span 10.0
 set ::gate_clock_aim 5.0
 set ::gate_clock_keep $::env(ECO_SETUP_MARGIN)
 set ::gate_clock_hold 10.0
+# at most six cells a gate, about 170 ps
+set ::gate_clock_steps 6
 
 # A register at a port whose clock ends far before the other port registers' spends that
 # early arrival on its input paths and gives it to its output paths. Such a register gets
@@ -146,19 +148,25 @@ proc launched_slack {registers} {
   return $least
 }
 
-# The least setup slack at a clock gate's enable and at the data pins of its registers.
+# The least setup slack at a clock gate's enable and at the data and scan inputs of its
+# registers, which sign-off's functional mode times alike.
 proc gate_slack {gate registers} {
   set least [get_property [get_pins $gate/ENA] slack_max]
   foreach register $registers {
-    set value [get_property [get_pins $register/D] slack_max]
-    if {$value ne "" && $value < $least} {
-      set least $value
+    foreach pin [get_pins -quiet [list $register/D $register/SI]] {
+      set value [get_property $pin slack_max]
+      if {$value ne "" && $value < $least} {
+        set least $value
+      }
     }
   }
   return $least
 }
 
-# The least hold slack at the data pins of a gate's registers.
+# The least hold slack at the data pins of a gate's registers. The scan inputs are left
+# out: a scan input's hold path is a short hop from the chain's last flop, which a later
+# clock at the gate's registers cuts to a few ps, and the rounds after the delay cells
+# repair hold where it falls short. Guarded as well, they took out every delay cell.
 proc captured_hold {registers} {
   set least 1e9
   foreach register $registers {
@@ -202,7 +210,7 @@ proc balance_clock_gates {} {
     if {$slack >= $::gate_clock_aim} {
       continue
     }
-    for {set step 0} {$step < 3 && $slack < $::gate_clock_aim} {incr step} {
+    for {set step 0} {$step < $::gate_clock_steps && $slack < $::gate_clock_aim} {incr step} {
       set clock_pin [get_pins $name/CLK]
       set clock_iterm [[$block findInst $name] findITerm CLK]
       set clock_net [$clock_iterm getNet]
@@ -242,6 +250,86 @@ proc balance_clock_gates {} {
   return $added
 }
 
+# A register whose data input still misses after the gates are balanced gets delay cells at
+# its own clock pin, one at a time, by the gate step's rules: the cell is
+# taken out again if the paths that the register launches into registers are left with less
+# than ::gate_clock_keep, its data input with less than ::gate_clock_hold of hold, or, for a
+# port register, its clock more than ::port_clock_late after the port registers' mean. The
+# repair cannot shorten such paths further: the configuration hold's input path from lane 0's
+# pins and the result registers' paths into the merge registers are chains of BUFx12f across
+# the spine.
+# The cells here are BUFx2, about 20 ps each, since the port registers among these ends
+# already lie within ::port_clock_span of the mean. ::port_clock_late keeps them 6.5 ps
+# inside sign-off's 34.5 ps skew limit about that mean; their paths to the result pins had
+# 40 ps or more in sign-off before the cells.
+set ::port_clock_late 28.0
+set ::register_clock_cell BUFx2_ASAP7_75t_L
+proc balance_registers {} {
+  set block [ord::get_db_block]
+  set added 0
+  set means [dict create]
+  set port_clock [dict create]
+  foreach clock {core_clk buf_clk} {
+    set total 0.0
+    set pins [port_registers $clock]
+    foreach pin $pins {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      dict set port_clock [get_full_name [get_property $pin instance]] $clock
+    }
+    dict set means $clock [expr {$total / [llength $pins]}]
+  }
+  set registers {}
+  foreach path [sta::find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $::gate_clock_aim -sort_by_slack] {
+    set pin [$path pin]
+    if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] ne "D"} {
+      continue
+    }
+    set register [get_full_name [get_property $pin instance]]
+    set master [get_property [get_cells $register] ref_name]
+    if {[string match DFF* $master] || [string match SDF* $master]} {
+      lappend registers $register
+    }
+  }
+  foreach register [lsort -unique $registers] {
+    set slack [get_property [get_pins $register/D] slack_max]
+    for {set step 0} {$step < $::gate_clock_steps && $slack < $::gate_clock_aim} {incr step} {
+      set clock_pin [get_pins $register/CLK]
+      set clock_iterm [[$block findInst $register] findITerm CLK]
+      set clock_net [$clock_iterm getNet]
+      set box [[$block findInst $register] getBBox]
+      insert_buffer -buffer_cell $::register_clock_cell -net [get_nets -of_objects $clock_pin] \
+        -load_pins $clock_pin -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name register_clock_delay_${added}_ -net_name register_clock_delay_${added}_
+      set delay_net [$clock_iterm getNet]
+      set delay_cell [[lindex [lmap iterm [$delay_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+      set launch [launched_slack [list $register]]
+      set hold [captured_hold [list $register]]
+      set offset -1e9
+      if {[dict exists $port_clock $register]} {
+        set clock [dict get $port_clock $register]
+        set offset [expr {[get_property $clock_pin arrival_max_rise] - [dict get $means $clock]}]
+      }
+      set after [get_property [get_pins $register/D] slack_max]
+      if {$launch < $::gate_clock_keep || $offset > $::port_clock_late || $hold < $::gate_clock_hold} {
+        $clock_iterm disconnect
+        $clock_iterm connect $clock_net
+        odb::dbInst_destroy $delay_cell
+        odb::dbNet_destroy $delay_net
+        puts [format "ECO %s: setup slack %.1f ps; a delay cell would leave launched paths %.1f ps, hold %.1f ps and the clock %.1f ps after the port registers' mean: taken out" \
+          $register $slack $launch $hold $offset]
+        break
+      }
+      $delay_cell setDoNotTouch 1
+      incr added
+      set slack $after
+      puts [format "ECO %s: setup slack %.1f ps after %d delay cells, launched paths %.1f ps, hold %.1f ps, clock %.1f ps after the port registers' mean" \
+        $register $slack [expr {$step + 1}] $launch $hold $offset]
+    }
+  }
+  return $added
+}
+
 set spef $::env(RESULTS_DIR)/5_5_eco_skew.spef
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -252,11 +340,12 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 report_state "round 0, extracted"
 
-# The rounds are those of eco.tcl; the first also balances the port registers and the
-# clock gates.
+# The rounds are those of eco.tcl; the first also balances the port registers, the clock
+# gates and the registers whose inputs still miss.
 eco_rounds $spef 5_5_eco_skew {apply {{} {
   balance_port_registers
   balance_clock_gates
+  balance_registers
 }}}
 
 orfs_write_db $::env(RESULTS_DIR)/5_5_eco_skew.odb
