@@ -3,9 +3,6 @@ source [file join [file dirname [info script]] geometry.tcl]
 set block [ord::get_db_block]
 set spine_y [expr {($::plan::spine_low + $::plan::spine_high) / 2.0}]
 set trunk_cell BUFx16f_ASAP7_75t_L
-set delay_cell BUFx4_ASAP7_75t_L
-# the root of the top's tree drives its first branches over some 80 um, which a BUFx4 leaves at 143 ps
-set root_delay_cell BUFx16f_ASAP7_75t_L
 
 proc trunk_buffer {name master x y input} {
   set block [ord::get_db_block]
@@ -118,9 +115,10 @@ set trunk_root [get_pins pipe_trunk_root/A]
 # A delay cell goes in at the root of the tree that arrives early: the top's tree when its
 # registers come less than the latency after the pipe pins, else the pipes' trunk. Each
 # cell is sized by trial among the buffers below, to the size that lands nearest the
-# latency, and a cell that brings no gain of 2 ps is taken out again. Cells go in at one
-# root only: a cell at the other root would delay both trees, and with them the pipes'
-# insertion, for a few ps of balance.
+# latency, and a cell that brings no gain of 2 ps is taken out again. The root of the top's
+# tree drives its first branches over some 80 um, so the small buffers there add more delay
+# than the large ones. Cells go in at one root only: a cell at the other root would delay
+# both trees, and with them the pipes' insertion, for a few ps of balance.
 set delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 proc balance_error {top_pins pipe_pins latency} {
