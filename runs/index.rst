@@ -356,5 +356,35 @@ Each row is a run that decided something. Slack is at ``SS_aged`` for setup and 
      - 0
      - 20,189 (cells)
      - nsh_classifier_port_skew.rst
+   * - top clock trials d to f on the placement of flow 37
+     - ``nsh_classifier``
+     - ``config_hold`` held out of the tree builder and fed from the tree afterwards; routed, first ECO; ``--only slack`` on trial e; not kept
+     - -51.5 to -133.3 (flow); -37.0 (sign-off, trial e, 63 endpoints)
+     -
+     -
+     -
+     - up to 1,382 left by the first ECO's router (trial f)
+     -
+     - nsh_classifier_clock_balance.rst
+   * - top clock trials g and i on the placement of flow 37
+     - ``nsh_classifier``
+     - sized balance, island cleared, short trunk nets held, gates up to six cells (g), registers delayed by BUFx4 (i); ``--only slack``; not kept
+     - -24.4 (flow); -19.6 (g, 52 endpoints) and -17.4 (i, 48 endpoints) (sign-off)
+     -
+     -
+     -
+     - 0
+     -
+     - nsh_classifier_clock_balance.rst
+   * - top flow 38 and whole run 11
+     - ``nsh_classifier``
+     - commit 482f903 (trial k): registers delayed by BUFx2 up to 28 ps after the port registers' mean; ``--only slack``; ``signoff run -j 10 --record``
+     - -7.3 (flow); -5.4 (sign-off, 31 endpoints)
+     - -70.3 (sign-off)
+     - +8.3 (sign-off)
+     - unchanged from flow 37
+     - 0
+     - 20,542 (cells)
+     - nsh_classifier_clock_balance.rst
 
 Sign-off figures are also in ``runs/signoff.csv``, written by ``signoff run --record``.
