@@ -116,9 +116,9 @@ Both clocks enter at the middle of the top's south edge on M5 and climb the cloc
      - 300 ps, 8 ps
      - scan shift
 
-The block's insertion budget from ``core_clk`` to any flop is 650 ps, 360 ps of it in the top and 250 ps in the pipe (Design plan, Clocks). The pipe's tree measured 237 ps of mean latency at its port registers with 31 ps of skew in the pipe's second whole sign-off run (First layout of the pipe, Sign-off, second whole run), on a layout whose DEF the release run rebuilt unchanged. In flat timing at ``SS_aged`` of the layouts of commits fa27a39 and 619c27c (``make check-flat-timing``), ``core_clk`` reaches the block's clock pins between 404.4 and 704.5 ps after the pin (the earliest a clock gate's, the latest a flop's) and the latest SRAM clock pin at 764.0 ps; this is the latency that the block presents to chip clock-tree synthesis, and it misses the 650 ps budget. The top's timing views are written from the routed database with propagated clocks and no source latency, so the insertion inside the block is carried in the views' arcs.
+The block's insertion budget from ``core_clk`` to any flop is 650 ps, 360 ps of it in the top and 250 ps in the pipe (Design plan, Clocks). The pipe's tree measured 237 ps of mean latency at its port registers with 31 ps of skew in the pipe's second whole sign-off run (First layout of the pipe, Sign-off, second whole run), on a layout whose DEF the release run rebuilt unchanged. In flat timing at ``SS_aged`` of the delivered layout (commit 482f903, ``make check-flat-timing``), ``core_clk`` reaches the block's clock pins between 422.4 and 691.4 ps after the pin (the earliest a clock gate's, the latest a flop's) and the latest SRAM clock pin at 725.7 ps; this is the latency that the block presents to chip clock-tree synthesis, and it misses the 650 ps budget. The top's timing views are written from the routed database with propagated clocks and no source latency, so the insertion inside the block is carried in the views' arcs.
 
-In the release run the top's port registers of both clocks lay within their limits about their mean arrival (34.5 ps for ``core_clk``, 40 ps for ``buf_clk``; sign-off's clocks check, 16 of 16 items). On the layout of commit fa27a39 one port register, ``config_hold``, lay 54.7 ps before the mean of ``core_clk``'s port registers at ``SS_aged`` (whole run 9 of the top). The top's second ECO stage puts delay cells in front of the clock pins of port registers that end more than 35 ps before that mean and of clock gates whose enable or registers' inputs are short, which moves a gate's registers later with it. On the layout of commit 619c27c ``config_hold`` has two such cells and the gates of the east bus stage, pipe 4's dispatch stage and lanes 2 and 3 one each, and every port register of both clocks lies within its limit (whole run 10 of the top, sign-off's clocks check).
+The top's second ECO stage puts delay cells in front of the clock pins of port registers that end more than 35 ps before the mean of their clock's port registers, of clock gates whose enable or registers' inputs are short, which moves a gate's registers later with it, and of registers whose data inputs still miss, a port register among them to at most 28 ps after the mean. On the delivered layout (commit 482f903, whole run 11 of the top, sign-off's clocks check) ``buf_clk``'s port registers lie within their limit, and five of ``core_clk``'s 2,595 lie more than 34.5 ps from their mean at ``SS_aged``, the worst lane 3's ``open_q`` 37.7 ps before it.
 
 Port budgets
 ------------
@@ -167,7 +167,7 @@ Port budgets are shares of the clock period, counted from the mean clock arrival
 
 Inside the top, every pipe port is registered on both sides of the boundary, and the pipe is built with half the period on each side of every port (both modes).
 
-In the release run every port path of the top met its budget in both modes at ``SS_aged`` and ``FF``; its two setup misses lie between internal registers (Release 1.0, Verdicts).
+In whole run 11 of the top (the delivered layout, commit 482f903) 29 input paths miss their budget at func ``SS_aged``, by up to 5.4 ps: 16 scan inputs into pipe 0's dispatch stage and 13 of lane 0's data inputs, paths that carry more hold buffers than the fast corner needs. Every output path meets, the ready pins by 45.4 ps or more and the result pins by 33.8 ps or more, and every port path meets hold at ``FF``.
 
 Supplies and bumps
 ------------------
@@ -191,46 +191,14 @@ The static drop limit of 3% a rail is shared between the levels: 1.0% in the pip
      - release run (Release 1.0, Verdicts)
    * - ``nsh_classifier``
      - 2.0%
-     - 12.05%, 12.34%, with each pipe's current drawn at the centres of its strap pins
-     - release run (Release 1.0, Verdicts)
-   * - ``nsh_classifier``
-     - 2.0%
-     - 5.30%, 4.06%, with each pipe's current drawn along its straps
-     - ``make check-ir-top`` in the release run (Release 1.0, Own checks)
-   * - ``nsh_classifier``
-     - 2.0%
-     - 13.35%, 12.49% at the pipes' centres, with each pipe's current drawn at the centres of its strap pins; up to 9.1% and 9.5% in the top's own cells beside the outer pipes
-     - whole run 7 of the top, layout of commit 91cff82 (Top: the M9 mesh, the bumps and the clock balance target, Whole run 7 of the top)
-   * - ``nsh_classifier``
-     - 2.0%
-     - 1.69%, 1.90%, with each pipe's current drawn along its straps
-     - ``make check-ir-top`` on the layout of commit 91cff82 with the instance powers of whole run 7
-   * - ``nsh_classifier``
-     - 2.0%
-     - 13.36%, 12.49% at the pipes' centres, with each pipe's current drawn at the centres of its strap pins; up to 9.2% and 9.5% in the top's own cells at the die's north corners
-     - whole run 8 of the top, layout of commit 2c6a3ce (Top: the grid's east edge, the ECO's end and the integration time, Drop)
-   * - ``nsh_classifier``
-     - 2.0%
-     - 1.80%, 1.95%, with each pipe's current drawn along its straps
-     - ``make check-ir-top`` on the layout of commit 2c6a3ce with the instance powers of whole run 8
-   * - ``nsh_classifier``
-     - 2.0%
      - 13.36%, 12.49% at the pipes' centres, with each pipe's current drawn at the centres of its strap pins; up to 9.1% and 9.5% in the top's own cells at the die's north corners
-     - whole run 9 of the top, layout of commit fa27a39 (Top: lane ready around a configuration command, and scan enable in the shift mode, Sign-off)
+     - whole run 11 of the top, layout of commit 482f903 (Top: the clock trees' balance, the island and the trunk layers, with the configuration hold, Sign-off)
    * - ``nsh_classifier``
      - 2.0%
-     - 1.66%, 2.16%, with each pipe's current drawn along its straps; the VSS figure at the clock buffer island in the clock channel
-     - ``make check-ir-top`` on the layout of commit fa27a39 with the instance powers of whole run 9
-   * - ``nsh_classifier``
-     - 2.0%
-     - 13.36%, 12.49% at the pipes' centres, with each pipe's current drawn at the centres of its strap pins; up to 9.1% and 9.5% in the top's own cells at the die's north corners
-     - whole run 10 of the top, layout of commit 619c27c (Top: clocks of early port registers and clock gates, after the ECO, Sign-off)
-   * - ``nsh_classifier``
-     - 2.0%
-     - 1.66%, 2.17%, with each pipe's current drawn along its straps; the VSS figure at the clock buffer island in the clock channel
-     - ``make check-ir-top`` on the layout of commit 619c27c with the instance powers of whole run 10
+     - 1.63%, 1.75%, with each pipe's current drawn along its straps; the VSS figure at the clock buffer island in the clock channel
+     - ``make check-ir-top`` on the layout of commit 482f903 with the instance powers of whole run 11
 
-The power behind these figures is 134.6 mW a pipe in the pipe's sign-off of the release run, of which the SRAMs took 118 mW in its run 2 (First layout of the pipe, Sign-off, second whole run), and 1,238.4 mW for the whole block in the top's sign-off of the release run. On the layouts of commits 91cff82 and 2c6a3ce the own analysis meets the top's limit and sign-off's does not. On the layouts of commits fa27a39 and 619c27c the own analysis misses it on VSS at the clock buffer island, and the top's drop stays open.
+The power behind these figures is 134.6 mW a pipe in the pipe's sign-off of the release run, of which the SRAMs took 118 mW in its run 2 (First layout of the pipe, Sign-off, second whole run), and 1,232.7 mW for the whole block in whole run 11 of the top. The own analysis meets the top's limit and sign-off's does not, and the top's drop stays open.
 
 Reset
 -----

@@ -189,9 +189,9 @@ Layers: the pipe routes signals on M1 to M6 and has its grid up to M6; the top r
 Clocks
 ------
 
-The core clock enters at the centre of the south edge and runs up the clock channel to the spine's south edge, through the buffer island at mid-height, so that no segment is longer than about 90 um. The buffer clock takes the same route. Both buffers go in ahead of the tree, whose root is then the channel's mouth. From the mouth the top's registers get the tree builder's tree, with a branch down each lane channel to the lane port registers at its foot. The eight pipe clock pins are held out of it and get an H-tree of their own along the spine's centre line: from the centre to a node over each lane channel, then to each column's centre, then 62 um up and down to the two pipes' pins, 516 um and nine BUFx16f on every branch. Delay cells at the root of one of the two trees then put the top's registers, on average, the pipe's shortest internal clock path (its timing view's ``min_clock_tree_path``, where its port registers lie) after the pipe pins. In each pipe a trunk on M5 and M6 runs from the clock pin at the middle of the north edge to the central column and the four channels.
+The core clock enters at the centre of the south edge and runs up the clock channel to the spine's south edge, through the buffer island at mid-height, so that no segment is longer than about 90 um. The buffer clock takes the same route. Both buffers go in ahead of the tree, whose root is then the channel's mouth. From the mouth the top's registers get the tree builder's tree, with a branch down each lane channel to the lane port registers at its foot. The eight pipe clock pins are held out of it and get an H-tree of their own along the spine's centre line: from the centre to a node over each lane channel, then to each column's centre, then 62 um up and down to the two pipes' pins, 516 um and nine BUFx16f on every branch. A delay cell at the root of the tree that arrives early, sized to land nearest, then puts the top's registers, on average, the pipe's shortest internal clock path (its timing view's ``min_clock_tree_path``, where its port registers lie) after the pipe pins; only one of the two trees takes cells, since a cell at each root would delay the pipes' insertion for a few ps of balance. The island's rows carry the two clocks' trunk buffers and nothing else: a cell that the tree builder puts there moves to the channel's foot, and the island is blocked for the repairs that follow, because the island's supply comes from one M5 pair. In each pipe a trunk on M5 and M6 runs from the clock pin at the middle of the north edge to the central column and the four channels.
 
-Insertion from ``core_clk`` to any flop is at most 650 ps. The budget is 360 ps in the top to the farthest pipe's clock pin (about 720 um) and 250 ps inside the pipe, 610 ps in all. The top's own leaves are balanced to the pipes' port registers, which the pipe's timing view gives as its clock pin's latency, and every sink inside a pipe is reached within the pipe's 250 ps. The farthest pin needs about 0.45 ps/um with clock transitions held to 50 ps, which is why the top takes the larger share. Port budgets count from the mean clock arrival at the registers of each clock's ports, as the sign-off command measures them, not from an ideal clock at the pin. The lane port registers of both channels, the lane reset synchroniser that drives the ready outputs and the result merge registers are such port registers, so their clock arrivals must lie within 5% of the period (34.5 ps) of their mean, and the tree gives the synchroniser a branch of its own; the two channel branches are therefore of equal length from the spine centre. The buffer clock has its own tree to the two bus stages, balanced so that both stages lie within 30 ps of their mean arrival. Clock nets keep transitions to 50 ps and data nets to 100 ps at ``SS_aged``. At least 95% of the trunk wire lies on the named layers.
+Insertion from ``core_clk`` to any flop is at most 650 ps. The budget is 360 ps in the top to the farthest pipe's clock pin (about 720 um) and 250 ps inside the pipe, 610 ps in all. The top's own leaves are balanced to the pipes' port registers, which the pipe's timing view gives as its clock pin's latency, and every sink inside a pipe is reached within the pipe's 250 ps. The farthest pin needs about 0.45 ps/um with clock transitions held to 50 ps, which is why the top takes the larger share. Port budgets count from the mean clock arrival at the registers of each clock's ports, as the sign-off command measures them, not from an ideal clock at the pin. The lane port registers of both channels, the lane reset synchroniser that drives the ready outputs and the result merge registers are such port registers, so their clock arrivals must lie within 5% of the period (34.5 ps) of their mean, and the tree gives the synchroniser a branch of its own; the two channel branches are therefore of equal length from the spine centre. The buffer clock has its own tree to the two bus stages, balanced so that both stages lie within 30 ps of their mean arrival. Clock nets keep transitions to 50 ps and data nets to 100 ps at ``SS_aged``. At least 95% of the trunk wire lies on the named layers; the short trunk nets are held to M6 and M7, since the router otherwise takes M2 to M5 for them in the crowded spine.
 
 Power
 -----
