@@ -155,4 +155,4 @@ Against the layout of commit 2c6a3ce (716.0 ps, 61.39 ps and -7.28 ps on 30 endp
 Hand-off views
 --------------
 
-``make handoff`` then wrote both levels' views from the delivered layout and whole run 11 (``build/handoff/MANIFEST.txt``: every view present; the top's sign-off verdict FAIL with lvs and clocks failed and ir and slack open).
+``make handoff`` then wrote both levels' views from the delivered layout and whole run 11 (``build/handoff/MANIFEST.txt``: every view present; the top's sign-off verdict FAIL with lvs and clocks failed and ir and slack open). The manifest lists every own check of both levels; all but two were run in this round on the delivered layout (the pipe's on its unchanged layout). The reset simulation of both levels, which reads the RTL, dates from the previous round and was not run again, as the RTL is unchanged; the pipe's floorplan check likewise.
