@@ -116,7 +116,7 @@ Clocks
   Five of ``core_clk``'s 2,595 port registers end more than 34.5 ps from their mean at ``SS_aged``, the worst lane 3's ungated ``open_q``, 37.7 ps before it. The second ECO stage balances port registers that end more than 35 ps before the mean in its own reading; on this tree the lanes' ungated registers lie just inside that in the flow and just outside in sign-off. The pending row records it.
 
 LVS
-  The two n-wells are the rows of the island's two trunk buffers. The placement blockages that keep the repairs out of the island (commit b729131) also keep the fillers out, so those rows' n-wells end at the buffers and reach no tap. Trial p, built from the delivered layout's first ECO database with the second ECO stage ending in the removal of the island's four blockages and a last fill, differs from the delivered layout in 164 fillers and the blockages alone (its other DEF components are the same); ``signoff run signoff/nsh_classifier.toml --only lvs -D layout=build/t24p`` on it was started after whole run 11 and had not ended when this record was written. The change is not in the flow, since whole run 11 judged the layout without it.
+  The two n-wells are the rows of the island's two trunk buffers. The placement blockages that keep the repairs out of the island (commit b729131) also keep the fillers out, so those rows' n-wells end at the buffers and reach no tap. Trial p, built from the delivered layout's first ECO database with the second ECO stage ending in the removal of the island's four blockages and a last fill, differs from the delivered layout in 164 fillers and the blockages alone (its other DEF components are the same); ``signoff run signoff/nsh_classifier.toml --only lvs -D layout=build/t24p`` on it was started after whole run 11 and stopped without a verdict at the end of this round. The change is not in the flow, since whole run 11 judged the layout without it.
 
 The static drop reads as in whole runs 8 to 10 (in the run's voltage files, outside the pipes, 63.7 mV or 9.1% on VDD at the north-east corner and 66.3 mV or 9.5% on VSS at the north-west corner).
 
