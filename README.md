@@ -24,7 +24,7 @@ A row names its run. The release run is `make -k signoff` on an empty build fold
 | top setup slack, SS_aged | 0 ps | -5.4 ps on 31 endpoints, -70.3 ps in all: lane 0's data inputs into `u_port0` and scan inputs into `u_dispatch0`, one lane 2 gate enable (-2.9 ps) and one merge register (-0.2 ps); `config_hold`'s input path +0.4 ps, its paths to the ready pins +45.4 ps or more | whole run 11 of the top |
 | top hold slack, SS_aged and FF | 0 ps | +8.3 ps | whole run 11 of the top |
 | transition, data pins, SS_aged | 100 ps | no pin over its limit (electrical 13 of 13) | whole run 11 of the top |
-| port-register skew, both clocks | 34.5 ps core_clk, 40 ps buf_clk | buf_clk met; core_clk 37.7 ps at func SS_aged on 5 of 2,595 port registers, the worst lane 3's `open_q` (clocks 15 of 16); `config_hold` within the limit | whole run 11 of the top |
+| port-register skew, both clocks | 34.5 ps core_clk, 40 ps buf_clk | buf_clk met; core_clk 37.7 ps at func SS_aged on 5 of 2,595 port registers, the worst lane 3's `open_q` (clocks 15 of 16) | whole run 11 of the top |
 | top static IR drop | 2.0% | 13.36% VDD, 12.49% VSS at the pipes' centres, where the analysis draws each pipe's current; up to 9.1% and 9.5% in the top's own cells at the die's north corners | whole run 11 of the top |
 | top static IR drop, pipes' current along their straps | 2.0% | 1.63% VDD at a node of `u_pipe6`, 1.75% VSS at `buf_clk_island`, the clock buffer island in the clock channel | `make check-ir-top` on the instance powers of whole run 11 |
 | top DRC | no class beyond a stock block's | pass (3 of 3) on the deck's sample of 1,167 of 5,831 windows | whole run 11 of the top |
