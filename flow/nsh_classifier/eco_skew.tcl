@@ -100,6 +100,48 @@ proc balance_port_registers {} {
   return $added
 }
 
+# The mean clock arrival (slow corner, late) of each clock's port registers, and the clock of
+# each port register by instance name, as a list {means port_clock} of two dicts.
+proc port_register_means {} {
+  set means [dict create]
+  set port_clock [dict create]
+  foreach clock {core_clk buf_clk} {
+    set total 0.0
+    set pins [port_registers $clock]
+    foreach pin $pins {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      dict set port_clock [get_full_name [get_property $pin instance]] $clock
+    }
+    dict set means $clock [expr {$total / [llength $pins]}]
+  }
+  return [list $means $port_clock]
+}
+
+# A delay cell of CELL in front of the clock pin of instance NAME, placed at it, named from
+# PREFIX. Returns what take_out_clock_delay needs: the clock pin's terminal, its net before the
+# cell, the cell and the cell's output net.
+proc put_clock_delay {name cell prefix} {
+  set block [ord::get_db_block]
+  set clock_pin [get_pins $name/CLK]
+  set clock_iterm [[$block findInst $name] findITerm CLK]
+  set clock_net [$clock_iterm getNet]
+  set box [[$block findInst $name] getBBox]
+  insert_buffer -buffer_cell $cell -net [get_nets -of_objects $clock_pin] \
+    -load_pins $clock_pin -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name ${prefix}_ -net_name ${prefix}_
+  set delay_net [$clock_iterm getNet]
+  set delay_cell [[lindex [lmap iterm [$delay_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+  return [list $clock_iterm $clock_net $delay_cell $delay_net]
+}
+
+proc take_out_clock_delay {delay} {
+  lassign $delay clock_iterm clock_net delay_cell delay_net
+  $clock_iterm disconnect
+  $clock_iterm connect $clock_net
+  odb::dbInst_destroy $delay_cell
+  odb::dbNet_destroy $delay_net
+}
+
 # The registers that a clock gate feeds, through the buffers and inverters of its tree.
 proc gated_registers {gate} {
   set block [ord::get_db_block]
@@ -187,19 +229,8 @@ proc captured_hold {registers} {
 # if a port register among them ends more than ::port_clock_early after the port registers'
 # mean.
 proc balance_clock_gates {} {
-  set block [ord::get_db_block]
   set added 0
-  set means [dict create]
-  set port_clock [dict create]
-  foreach clock {core_clk buf_clk} {
-    set total 0.0
-    set pins [port_registers $clock]
-    foreach pin $pins {
-      set total [expr {$total + [get_property $pin arrival_max_rise]}]
-      dict set port_clock [get_full_name [get_property $pin instance]] $clock
-    }
-    dict set means $clock [expr {$total / [llength $pins]}]
-  }
+  lassign [port_register_means] means port_clock
   foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
     set name [get_full_name $gate]
     set registers {}
@@ -211,15 +242,7 @@ proc balance_clock_gates {} {
       continue
     }
     for {set step 0} {$step < $::gate_clock_steps && $slack < $::gate_clock_aim} {incr step} {
-      set clock_pin [get_pins $name/CLK]
-      set clock_iterm [[$block findInst $name] findITerm CLK]
-      set clock_net [$clock_iterm getNet]
-      set box [[$block findInst $name] getBBox]
-      insert_buffer -buffer_cell $::port_clock_cell -net [get_nets -of_objects $clock_pin] \
-        -load_pins $clock_pin -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-        -buffer_name gate_clock_delay_${added}_ -net_name gate_clock_delay_${added}_
-      set delay_net [$clock_iterm getNet]
-      set delay_cell [[lindex [lmap iterm [$delay_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+      set delay [put_clock_delay $name $::port_clock_cell gate_clock_delay_$added]
       set launch [launched_slack $registers]
       set latest -1e9
       foreach register $registers {
@@ -232,15 +255,12 @@ proc balance_clock_gates {} {
       set after [gate_slack $name $registers]
       set hold [captured_hold $registers]
       if {$launch < $::gate_clock_keep || $latest > $::port_clock_early || $hold < $::gate_clock_hold} {
-        $clock_iterm disconnect
-        $clock_iterm connect $clock_net
-        odb::dbInst_destroy $delay_cell
-        odb::dbNet_destroy $delay_net
+        take_out_clock_delay $delay
         puts [format "ECO %s: setup slack %.1f ps; a delay cell would leave launched paths %.1f ps, hold %.1f ps and port registers %.1f ps after the mean: taken out" \
           $name $slack $launch $hold $latest]
         break
       }
-      $delay_cell setDoNotTouch 1
+      [lindex $delay 2] setDoNotTouch 1
       incr added
       set slack $after
       puts [format "ECO %s: setup slack %.1f ps after %d delay cells, launched paths %.1f ps, hold %.1f ps, port registers %.1f ps after the mean" \
@@ -265,19 +285,8 @@ proc balance_clock_gates {} {
 set ::port_clock_late 28.0
 set ::register_clock_cell BUFx2_ASAP7_75t_L
 proc balance_registers {} {
-  set block [ord::get_db_block]
   set added 0
-  set means [dict create]
-  set port_clock [dict create]
-  foreach clock {core_clk buf_clk} {
-    set total 0.0
-    set pins [port_registers $clock]
-    foreach pin $pins {
-      set total [expr {$total + [get_property $pin arrival_max_rise]}]
-      dict set port_clock [get_full_name [get_property $pin instance]] $clock
-    }
-    dict set means $clock [expr {$total / [llength $pins]}]
-  }
+  lassign [port_register_means] means port_clock
   set registers {}
   foreach path [sta::find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
     -slack_max $::gate_clock_aim -sort_by_slack] {
@@ -294,33 +303,22 @@ proc balance_registers {} {
   foreach register [lsort -unique $registers] {
     set slack [get_property [get_pins $register/D] slack_max]
     for {set step 0} {$step < $::gate_clock_steps && $slack < $::gate_clock_aim} {incr step} {
-      set clock_pin [get_pins $register/CLK]
-      set clock_iterm [[$block findInst $register] findITerm CLK]
-      set clock_net [$clock_iterm getNet]
-      set box [[$block findInst $register] getBBox]
-      insert_buffer -buffer_cell $::register_clock_cell -net [get_nets -of_objects $clock_pin] \
-        -load_pins $clock_pin -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-        -buffer_name register_clock_delay_${added}_ -net_name register_clock_delay_${added}_
-      set delay_net [$clock_iterm getNet]
-      set delay_cell [[lindex [lmap iterm [$delay_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+      set delay [put_clock_delay $register $::register_clock_cell register_clock_delay_$added]
       set launch [launched_slack [list $register]]
       set hold [captured_hold [list $register]]
       set offset -1e9
       if {[dict exists $port_clock $register]} {
         set clock [dict get $port_clock $register]
-        set offset [expr {[get_property $clock_pin arrival_max_rise] - [dict get $means $clock]}]
+        set offset [expr {[get_property [get_pins $register/CLK] arrival_max_rise] - [dict get $means $clock]}]
       }
       set after [get_property [get_pins $register/D] slack_max]
       if {$launch < $::gate_clock_keep || $offset > $::port_clock_late || $hold < $::gate_clock_hold} {
-        $clock_iterm disconnect
-        $clock_iterm connect $clock_net
-        odb::dbInst_destroy $delay_cell
-        odb::dbNet_destroy $delay_net
+        take_out_clock_delay $delay
         puts [format "ECO %s: setup slack %.1f ps; a delay cell would leave launched paths %.1f ps, hold %.1f ps and the clock %.1f ps after the port registers' mean: taken out" \
           $register $slack $launch $hold $offset]
         break
       }
-      $delay_cell setDoNotTouch 1
+      [lindex $delay 2] setDoNotTouch 1
       incr added
       set slack $after
       puts [format "ECO %s: setup slack %.1f ps after %d delay cells, launched paths %.1f ps, hold %.1f ps, clock %.1f ps after the port registers' mean" \
