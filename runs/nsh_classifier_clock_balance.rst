@@ -80,7 +80,7 @@ In trial k the moved leaf buffer's input reads 78.6 ps of transition in the flow
 The delivered layout
 --------------------
 
-Trial k's flow files differ from commit 482f903 only in comments and in two unused names in ``pipe_trunk.tcl``. ``make nsh_classifier_final TOP_BUILD=build/top_main`` at commit 482f903 (synthesis 11 s, floorplan 14 s, placement 59 s, clock tree 53 s, routing 152 s, first ECO 953 s, second ECO 1,058 s, beside whole run 11) rebuilt the same final DEF as trial k, md5 434d78364bf7f7ffe55c9ed40c5b70ce; trial k's placed DEF is that of commit 619c27c (md5 154da7bb...). That is the layout of this round.
+Trial k's flow files differ from commit 482f903 only in comments and in two unused names in ``pipe_trunk.tcl``. ``make nsh_classifier_final TOP_BUILD=build/top_main`` at commit 482f903 (synthesis 11 s, floorplan 14 s, placement 59 s, clock tree 53 s, routing 152 s, first ECO 953 s, second ECO 1,058 s, beside whole run 11) rebuilt the same final DEF as trial k, md5 434d78364bf7f7ffe55c9ed40c5b70ce; trial k's placed DEF is that of commit 619c27c (md5 154da7bb...). That is the layout of this round. Commit a22cc28 later moved code of the second ECO stage into shared procedures; that stage, run again from the same first ECO database, wrote the same final DEF.
 
 The second ECO stage put BUFx4 cells in front of 15 port registers (the merge registers that ended 37.7 ps before the mean among them), one cell in front of each of five clock gates (the east bus stage, pipes 1 and 4's dispatch stages, lane 0's slot 1 and lane 1's slot 0 FIFO gates), and BUFx2 cells in front of 34 registers whose inputs still missed: 29 merge registers, ``config_hold`` (two), two dispatch registers and one result register. The clock balance put one BUFx12f at the root of the top's tree and none at the pipes' trunk.
 
