@@ -1,7 +1,7 @@
-# Second timing ECO on the routed top, after eco.tcl: port registers whose clock ends far
-# before the others' are balanced, clock gates whose enable or registers' inputs are short
-# are clocked later, then registers whose inputs still miss, and setup is repaired again,
-# against budgets that count from the routed clock tree.
+# Second timing ECO on the routed top, after eco.tcl: port registers and registers at the
+# pipes' pins whose clock ends far before the others' are balanced, clock gates whose enable
+# or registers' inputs are short are clocked later, then registers whose inputs still miss,
+# and setup is repaired again, against budgets that count from the routed clock tree.
 #
 # The database is read without the SDC that the first ECO wrote: that one holds the
 # reference pin of the port budgets as it was chosen from the placement's estimate, some
@@ -17,10 +17,13 @@ if {[info exists ::env(LAYOUT_SETTINGS_TCL)]} {
 }
 source [file join [file dirname [info script]] eco_procs.tcl]
 
-# 35 ps (slow corner, late) is about the limit of sign-off's port-register skew; a BUFx4
-# at a clock pin adds about 28 ps.
+# Sign-off's port-register skew limit is 34.5 ps about the mean (5% of core_clk's period).
+# The flow reads the arrivals late at the slow corner, over a set of port registers that
+# sign-off draws a little differently: at a threshold of 35 ps, registers that the flow read
+# 34 ps early ended 37.7 ps early in sign-off (whole run 11). 30 ps leaves 4.5 ps for that.
+# A BUFx4 at a clock pin adds about 28 ps.
 set ::port_clock_cell BUFx4_ASAP7_75t_L
-set ::port_clock_early 35.0
+set ::port_clock_early 30.0
 set ::port_clock_span 10.0
 # A clock gate whose enable, or a path into its registers, has under 5 ps gets delay cells
 # of the same kind, one at a time, while the paths that its registers launch into registers
@@ -278,12 +281,16 @@ proc balance_clock_gates {} {
 # repair cannot shorten such paths further: the configuration hold's input path from lane 0's
 # pins and the result registers' paths into the merge registers are chains of BUFx12f across
 # the spine.
-# The cells here are BUFx2, about 20 ps each, since the port registers among these ends
-# already lie within ::port_clock_span of the mean. ::port_clock_late keeps them 6.5 ps
-# inside sign-off's 34.5 ps skew limit about that mean; their paths to the result pins had
-# 40 ps or more in sign-off before the cells.
-set ::port_clock_late 28.0
-set ::register_clock_cell BUFx2_ASAP7_75t_L
+# The cells here are BUFx2 to BUFx4, about 20 to 28 ps each, since the port registers among
+# these ends already lie within ::port_clock_span of the mean; each step tries all three and
+# keeps the one that leaves the data input the most slack within the rules, so that a port
+# register can use the room up to ::port_clock_late (with BUFx2 alone, u_merge.rule[2] stopped
+# at 20.6 ps after the mean and missed by 1.0 ps in sign-off). ::port_clock_late keeps them
+# 4.5 ps inside sign-off's 34.5 ps skew limit about that mean, as ::port_clock_early does on
+# the other side; their paths to the result pins had 40 ps or more in sign-off before the
+# cells.
+set ::port_clock_late 30.0
+set ::register_clock_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 proc balance_registers {} {
   set added 0
   lassign [port_register_means] means port_clock
@@ -303,7 +310,105 @@ proc balance_registers {} {
   foreach register [lsort -unique $registers] {
     set slack [get_property [get_pins $register/D] slack_max]
     for {set step 0} {$step < $::gate_clock_steps && $slack < $::gate_clock_aim} {incr step} {
-      set delay [put_clock_delay $register $::register_clock_cell register_clock_delay_$added]
+      # each cell of ::register_clock_cells on trial; the one that keeps the rules and leaves
+      # the data input the most slack goes in
+      set best ""
+      set best_slack $slack
+      set refusal ""
+      foreach cell $::register_clock_cells {
+        set delay [put_clock_delay $register $cell register_clock_delay_$added]
+        set launch [launched_slack [list $register]]
+        set hold [captured_hold [list $register]]
+        set offset -1e9
+        if {[dict exists $port_clock $register]} {
+          set clock [dict get $port_clock $register]
+          set offset [expr {[get_property [get_pins $register/CLK] arrival_max_rise] - [dict get $means $clock]}]
+        }
+        set after [get_property [get_pins $register/D] slack_max]
+        take_out_clock_delay $delay
+        if {$launch < $::gate_clock_keep || $offset > $::port_clock_late || $hold < $::gate_clock_hold} {
+          if {$refusal eq ""} {
+            set refusal [format "launched paths %.1f ps, hold %.1f ps and the clock %.1f ps after the port registers' mean with %s" \
+              $launch $hold $offset $cell]
+          }
+        } elseif {$after > $best_slack} {
+          set best $cell
+          set best_slack $after
+          set best_figures [list $launch $hold $offset]
+        }
+      }
+      if {$best eq ""} {
+        puts [format "ECO %s: setup slack %.1f ps; no delay cell gains within the rules (%s)" $register $slack $refusal]
+        break
+      }
+      set delay [put_clock_delay $register $best register_clock_delay_$added]
+      [lindex $delay 2] setDoNotTouch 1
+      incr added
+      set slack [get_property [get_pins $register/D] slack_max]
+      lassign $best_figures launch hold offset
+      puts [format "ECO %s: setup slack %.1f ps after %d delay cells, the last %s, launched paths %.1f ps, hold %.1f ps, clock %.1f ps after the port registers' mean" \
+        $register $slack [expr {$step + 1}] $best $launch $hold $offset]
+    }
+  }
+  return $added
+}
+
+# The registers that launch into a pipe pin or capture from one face the pipes' registers
+# across the boundary, whose skew flat timing holds to 60 ps. The top's tree leaves some of
+# them far before the rest: on the layout of commit 482f903, 20 of 4,894 ended 31 to 47 ps
+# before the boundary registers' mean (the dispatch stages' and lanes' ungated registers, in
+# the flow's reading), and one of them, u_dispatch4.in_lane[0], made the worst boundary pair
+# in flat timing. A boundary register that ends more than ::boundary_clock_early before that
+# mean (slow corner, late) gets delay cells of ::boundary_clock_cell at its clock pin, one at a
+# time, by the rules of the register step below: the cell is taken out again if the paths that
+# the register launches into registers or pipe pins are left with less than ::gate_clock_keep,
+# its data input with less than ::gate_clock_hold of hold, or, for a port register, its clock
+# more than ::port_clock_late after the port registers' mean.
+set ::boundary_clock_early 30.0
+set ::boundary_clock_cell BUFx2_ASAP7_75t_L
+
+# the top's registers on paths into or out of a pipe's pins
+proc boundary_registers {} {
+  set found [dict create]
+  foreach pipe [get_cells -quiet -filter "ref_name == nsh_pipe" *] {
+    foreach pin [get_pins -of_objects $pipe] {
+      if {[get_property $pin is_clock]} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        set ends [get_fanin -to $pin -startpoints_only -flat]
+      } else {
+        set ends [get_fanout -from $pin -endpoints_only -flat]
+      }
+      foreach end $ends {
+        if {[sta::object_type $end] ne "Pin" || [$end is_top_level_port]} {
+          continue
+        }
+        set name [get_full_name [get_property $end instance]]
+        set master [get_property [get_cells $name] ref_name]
+        if {[string match DFF* $master] || [string match SDF* $master]} {
+          dict set found $name 1
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc balance_boundary_registers {} {
+  set added 0
+  lassign [port_register_means] means port_clock
+  set registers [boundary_registers]
+  set total 0.0
+  foreach register $registers {
+    set total [expr {$total + [get_property [get_pins $register/CLK] arrival_max_rise]}]
+  }
+  set mean [expr {$total / [llength $registers]}]
+  puts [format "ECO: %d boundary registers, mean clock arrival %.1f ps" [llength $registers] $mean]
+  foreach register $registers {
+    set arrival [get_property [get_pins $register/CLK] arrival_max_rise]
+    for {set step 0} {$step < $::gate_clock_steps && $arrival < $mean - $::boundary_clock_early} {incr step} {
+      set delay [put_clock_delay $register $::boundary_clock_cell boundary_clock_delay_$added]
       set launch [launched_slack [list $register]]
       set hold [captured_hold [list $register]]
       set offset -1e9
@@ -311,18 +416,18 @@ proc balance_registers {} {
         set clock [dict get $port_clock $register]
         set offset [expr {[get_property [get_pins $register/CLK] arrival_max_rise] - [dict get $means $clock]}]
       }
-      set after [get_property [get_pins $register/D] slack_max]
+      set after [get_property [get_pins $register/CLK] arrival_max_rise]
       if {$launch < $::gate_clock_keep || $offset > $::port_clock_late || $hold < $::gate_clock_hold} {
         take_out_clock_delay $delay
-        puts [format "ECO %s: setup slack %.1f ps; a delay cell would leave launched paths %.1f ps, hold %.1f ps and the clock %.1f ps after the port registers' mean: taken out" \
-          $register $slack $launch $hold $offset]
+        puts [format "ECO %s: clock %.1f ps after the boundary registers' mean; a delay cell would leave launched paths %.1f ps, hold %.1f ps and the clock %.1f ps after the port registers' mean: taken out" \
+          $register [expr {$arrival - $mean}] $launch $hold $offset]
         break
       }
       [lindex $delay 2] setDoNotTouch 1
       incr added
-      set slack $after
-      puts [format "ECO %s: setup slack %.1f ps after %d delay cells, launched paths %.1f ps, hold %.1f ps, clock %.1f ps after the port registers' mean" \
-        $register $slack [expr {$step + 1}] $launch $hold $offset]
+      set arrival $after
+      puts [format "ECO %s: clock %.1f ps after the boundary registers' mean after %d delay cells, launched paths %.1f ps, hold %.1f ps" \
+        $register [expr {$arrival - $mean}] [expr {$step + 1}] $launch $hold]
     }
   }
   return $added
@@ -339,11 +444,13 @@ set_propagated_clock [all_clocks]
 report_state "round 0, extracted"
 
 # The rounds are those of eco.tcl; the first also balances the port registers, the clock
-# gates and the registers whose inputs still miss.
+# gates and the registers whose inputs still miss, and last the boundary registers, whose
+# mean the gates' delay cells move.
 eco_rounds $spef 5_5_eco_skew {apply {{} {
   balance_port_registers
   balance_clock_gates
   balance_registers
+  balance_boundary_registers
 }}}
 
 orfs_write_db $::env(RESULTS_DIR)/5_5_eco_skew.odb
