@@ -1,4 +1,4 @@
-# Procedures of the top's timing ECO stages (eco.tcl and eco_skew.tcl): extraction,
+# Procedures of the top's timing ECO stages (eco.tcl, eco_skew.tcl and eco_close.tcl): extraction,
 # reports and the rounds of repair and routing.
 
 # The routed wires are extracted by the tool that sign-off runs, from a DEF of the database,

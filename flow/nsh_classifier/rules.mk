@@ -105,10 +105,21 @@ $(TOP_RESULTS)/5_5_eco_skew.odb: $(TOP_KEYS)/eco_skew.key | $(TOP_RESULTS)/5_4_e
 	cp $(TOP_RESULTS)/5_5_eco_skew.sdc $(TOP_RESULTS)/5_route.sdc
 	cp $@ $(TOP_RESULTS)/5_route.odb
 
-$(TOP_KEYS)/final.key: $(TOP_KEYS)/eco_skew.key $(PIPE_BUILD)/final.gds FORCE
+# third timing ECO: budgets from the balanced tree, surplus hold cells out, the island filled
+$(TOP_KEYS)/eco_close.key: $(TOP_KEYS)/eco_skew.key flow/nsh_classifier/eco_close.tcl flow/nsh_classifier/eco_procs.tcl \
+  flow/nsh_classifier/eco_extract.tcl FORCE
 	$(update-key)
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_KEYS)/final.key | $(TOP_RESULTS)/5_5_eco_skew.odb
+$(TOP_RESULTS)/5_6_eco_close.odb: $(TOP_KEYS)/eco_close.key | $(TOP_RESULTS)/5_5_eco_skew.odb
+	$(call top-step,eco_close,$(TOP_ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/nsh_classifier/eco_close.tcl) \
+	  RUN_LOG_NAME_STEM=eco_close ECO_EXTRACT_EXE=$(EXTRACT_EXE) ECO_EXTRACT_TCL=$(abspath flow/nsh_classifier/eco_extract.tcl))
+	cp $(TOP_RESULTS)/5_6_eco_close.sdc $(TOP_RESULTS)/5_route.sdc
+	cp $@ $(TOP_RESULTS)/5_route.odb
+
+$(TOP_KEYS)/final.key: $(TOP_KEYS)/eco_close.key $(PIPE_BUILD)/final.gds FORCE
+	$(update-key)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_KEYS)/final.key | $(TOP_RESULTS)/5_6_eco_close.odb
 	$(call top-step,final,$(TOP_ORFS_MAKE) do-finish)
 
 # save points: DEF, picture and timing, as for the pipe; $(1) name, $(2) key, $(3) result
