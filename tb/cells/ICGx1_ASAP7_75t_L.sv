@@ -1,0 +1,21 @@
+// The LVT clock gate, which the top's third ECO stage puts in where a gate's enable is
+// short; same function and pins as ICGx1_ASAP7_75t_R.
+module ICGx1_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  // enable latch, open while the clock is low
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
