@@ -386,5 +386,25 @@ Each row is a run that decided something. Slack is at ``SS_aged`` for setup and 
      - 0
      - 20,542 (cells)
      - nsh_classifier_clock_balance.rst
+   * - top ECO build 1 on flow 38
+     - ``nsh_classifier``
+     - the first ECO with budgets read after extraction, the second with a 30 ps port threshold and boundary registers, a third with budgets on the final tree, hold-cell trim, LVT gates and the island's fill (BUFx2 alone for registers, trim under 10 ps); ``--only slack``; not kept
+     - -8.0 (flow); -1.0 (sign-off, 2 endpoints)
+     - -10.4 (flow); -1.1 (sign-off)
+     - +2.6 (sign-off)
+     - unchanged from flow 37
+     - 0
+     -
+     - nsh_classifier_budgets.rst
+   * - top flow 39 and whole run 12
+     - ``nsh_classifier``
+     - commit 1af19ea (build 2): register delay cells sized among BUFx2 to BUFx4 up to 30 ps after the mean, hold cells trimmed under 20 ps; ``--only slack``; ``signoff run -j 10 --record``
+     - -1.5 (flow); +1.2 (sign-off)
+     - -1.5 (flow); 0 (sign-off)
+     - +3.4 (sign-off)
+     - unchanged from flow 37
+     - 0
+     - 20,552 (cells)
+     - nsh_classifier_budgets.rst
 
 Sign-off figures are also in ``runs/signoff.csv``, written by ``signoff run --record``.
