@@ -120,13 +120,13 @@ The plan was reviewed before design work by readers who had no part in it and we
    * - A5
      - Every lane's ready must fall in the cycle after lane 0 takes a configuration packet's last flit. That is a one-cycle path from lane 0's pins at channel A's foot through the service path identifier compare to the ready pins of lanes 2 and 3 at channel C's foot, about 590 um, with 40% of the period outside the block at each end. Driving every ready register from the compare missed setup by 219.3 ps at global route.
      - serious
-     - One plain register (``config_hold``) in the south strip under the clock channel holds the taking of the flit for a cycle. Each lane gates its ready output with it and holds its ready register from it in the next cycle. Its clock ended 54.7 ps before the port registers' mean, and the path into it missed by 40.2 ps in whole run 9 of the top. The second ECO stage puts delay cells in front of its clock pin while its input misses, up to 28 ps after the port registers' mean, and repairs the paths to the ready pins after it: in whole run 11 the path into it has +0.4 ps and those to the ready pins +45.4 ps or more. The register's lone branch down the clock channel also shapes the core clock's tree (A6).
-     - bench run ``test=config_gap``; whole runs 9 to 11 of the top, ``slack`` and ``clocks``
+     - One plain register (``config_hold``) in the south strip under the clock channel holds the taking of the flit for a cycle. Each lane gates its ready output with it and holds its ready register from it in the next cycle. Its clock ended 54.7 ps before the port registers' mean, and the path into it missed by 40.2 ps in whole run 9 of the top. The second ECO stage puts delay cells in front of its clock pin while its input misses, up to 30 ps after the port registers' mean, and repairs the paths to the ready pins after it: in whole run 12 the path into it has +6.9 ps and those to the ready pins +61.9 ps or more. The register's lone branch down the clock channel also shapes the core clock's tree (A6).
+     - bench run ``test=config_gap``; whole runs 9 to 12 of the top, ``slack`` and ``clocks``
    * - A6
      - The configuration hold stands alone in the south strip under the clock channel, and the core clock's tree builder shaped the whole tree around its branch down the channel: 45.7 ps of skew at its estimate against 14.8 ps without the hold, a leaf buffer in the clock buffer island, and the dispatch stages' ungated registers 35 to 45 ps before their gated ones. The clock balance's fixed delay cells then overshot and delayed the pipes' trunk as well, by 36 ps.
      - serious
-     - The balance sizes one delay cell at the early tree's root only; the island keeps only the trunk's two buffers; the short trunk nets are held to M6 and M7; the second ECO stage delays the clocks of registers whose inputs still miss. Flat insertion fell from 764.0 to 725.7 ps and boundary skew from 116.62 to 67.93 ps, against 716.0 and 61.39 ps before the hold. Open: the tree's skew with the hold in it, which also leaves five port registers more than 34.5 ps from the port registers' mean in whole run 11, the worst lane 3's ungated ``open_q`` 37.7 ps before it. With the hold held out of the tree builder and fed afterwards, the tree read 11.3 ps of skew, but the first ECO stage did not close on the trees that this gave.
-     - ``make check-flat-timing``, ``make check-ir-top`` and ``make check-layout-top`` on the layout of commit 482f903, and whole run 11 of the top, ``clocks`` (Top: the clock trees' balance, the island and the trunk layers, with the configuration hold)
+     - The balance sizes one delay cell at the early tree's root only; the island keeps only the trunk's two buffers; the short trunk nets are held to M6 and M7; the second ECO stage delays the clocks of registers whose inputs still miss, and of registers at the pipes' pins that end more than 30 ps before the mean of those registers. Flat insertion fell from 764.0 to 725.7 ps and boundary skew from 116.62 to 57.60 ps, within its 60 ps limit, against 716.0 and 61.39 ps before the hold. Open: the tree's skew with the hold in it, and with it the insertion, 9.7 ps over its figure before the hold. With the hold held out of the tree builder and fed afterwards, the tree read 11.3 ps of skew, but the first ECO stage did not close on the trees that this gave; a skew limit of 20 ps on the tree builder gave 9.0 ps of skew at 721 to 730 ps of latency.
+     - ``make check-flat-timing``, ``make check-ir-top`` and ``make check-layout-top`` on the layout of commit 1af19ea, and whole run 12 of the top (Top: port budgets on the final tree, surplus hold cells, port and boundary balance, and the island's fill)
    * - C1
      - The plan balances the lane port registers to the pipes' port registers, about 440 ps down the tree. Measured from an ideal clock at the pin, ``hdrN_ready`` would take 440 + 60 + 216 + 45 ps against 393 ps, the results 694 ps against 324 ps, and every lane input would need about 200 ps of hold repair at FF. The plan did not say which clock the port budgets count from, nor that the result merge registers and the ready's synchroniser are port registers.
      - serious

@@ -116,9 +116,9 @@ Both clocks enter at the middle of the top's south edge on M5 and climb the cloc
      - 300 ps, 8 ps
      - scan shift
 
-The block's insertion budget from ``core_clk`` to any flop is 650 ps, 360 ps of it in the top and 250 ps in the pipe (Design plan, Clocks). The pipe's tree measured 237 ps of mean latency at its port registers with 31 ps of skew in the pipe's second whole sign-off run (First layout of the pipe, Sign-off, second whole run), on a layout whose DEF the release run rebuilt unchanged. In flat timing at ``SS_aged`` of the delivered layout (commit 482f903, ``make check-flat-timing``), ``core_clk`` reaches the block's clock pins between 422.4 and 691.4 ps after the pin (the earliest a clock gate's, the latest a flop's) and the latest SRAM clock pin at 725.7 ps; this is the latency that the block presents to chip clock-tree synthesis, and it misses the 650 ps budget. The top's timing views are written from the routed database with propagated clocks and no source latency, so the insertion inside the block is carried in the views' arcs.
+The block's insertion budget from ``core_clk`` to any flop is 650 ps, 360 ps of it in the top and 250 ps in the pipe (Design plan, Clocks). The pipe's tree measured 237 ps of mean latency at its port registers with 31 ps of skew in the pipe's second whole sign-off run (First layout of the pipe, Sign-off, second whole run), on a layout whose DEF the release run rebuilt unchanged. In flat timing at ``SS_aged`` of the delivered layout (commit 1af19ea, ``make check-flat-timing``), ``core_clk`` reaches the block's clock pins between 422.2 and 691.8 ps after the pin (the earliest a clock gate's, the latest a flop's) and the latest SRAM clock pin at 725.7 ps; this is the latency that the block presents to chip clock-tree synthesis, and it misses the 650 ps budget. The top's timing views are written from the routed database with propagated clocks and no source latency, so the insertion inside the block is carried in the views' arcs.
 
-The top's second ECO stage puts delay cells in front of the clock pins of port registers that end more than 35 ps before the mean of their clock's port registers, of clock gates whose enable or registers' inputs are short, which moves a gate's registers later with it, and of registers whose data inputs still miss, a port register among them to at most 28 ps after the mean. On the delivered layout (commit 482f903, whole run 11 of the top, sign-off's clocks check) ``buf_clk``'s port registers lie within their limit, and five of ``core_clk``'s 2,595 lie more than 34.5 ps from their mean at ``SS_aged``, the worst lane 3's ``open_q`` 37.7 ps before it.
+The top's second ECO stage puts delay cells in front of the clock pins of port registers that end more than 30 ps before the mean of their clock's port registers, of clock gates whose enable or registers' inputs are short, which moves a gate's registers later with it, of registers whose data inputs still miss, a port register among them to at most 30 ps after the mean, and of registers at the pipes' pins that end more than 30 ps before the mean of those registers. On the delivered layout (commit 1af19ea, whole run 12 of the top, sign-off's clocks check) ``buf_clk``'s port registers lie within their limit, and 206 of ``core_clk``'s 2,595 lie more than 34.5 ps from their mean at ``SS_aged``, the worst ``u_port2.port_data[30]`` 37.1 ps before it: lane 2's port registers, which the LVT gate that the third ECO stage gave their clock gate moved about 11 ps earlier. In flat timing the skew between the top's registers and the pipes' registers across the boundary is 57.60 ps at ``SS_aged`` and 30.07 ps at ``FF``, within the plan's 60 ps.
 
 Port budgets
 ------------
@@ -167,7 +167,7 @@ Port budgets are shares of the clock period, counted from the mean clock arrival
 
 Inside the top, every pipe port is registered on both sides of the boundary, and the pipe is built with half the period on each side of every port (both modes).
 
-In whole run 11 of the top (the delivered layout, commit 482f903) 29 input paths miss their budget at func ``SS_aged``, by up to 5.4 ps: 16 scan inputs into pipe 0's dispatch stage and 13 of lane 0's data inputs, paths that carry more hold buffers than the fast corner needs. Every output path meets, the ready pins by 45.4 ps or more and the result pins by 33.8 ps or more, and every port path meets hold at ``FF``.
+In whole run 12 of the top (the delivered layout, commit 1af19ea) every port path meets its budget at func ``SS_aged``; the closest are the scan inputs into pipe 0's dispatch stage and lane 0's data inputs, from +1.2 ps (``scan_in[5]``), 30 of them under +5 ps, the ready pins +61.9 ps or more and the result pins +49.3 ps or more, and every port path meets hold at ``FF``.
 
 Supplies and bumps
 ------------------
@@ -192,13 +192,13 @@ The static drop limit of 3% a rail is shared between the levels: 1.0% in the pip
    * - ``nsh_classifier``
      - 2.0%
      - 13.36%, 12.49% at the pipes' centres, with each pipe's current drawn at the centres of its strap pins; up to 9.1% and 9.5% in the top's own cells at the die's north corners
-     - whole run 11 of the top, layout of commit 482f903 (Top: the clock trees' balance, the island and the trunk layers, with the configuration hold, Sign-off)
+     - whole run 12 of the top, layout of commit 1af19ea (Top: port budgets on the final tree, surplus hold cells, port and boundary balance, and the island's fill, Sign-off)
    * - ``nsh_classifier``
      - 2.0%
      - 1.63%, 1.75%, with each pipe's current drawn along its straps; the VSS figure at the clock buffer island in the clock channel
-     - ``make check-ir-top`` on the layout of commit 482f903 with the instance powers of whole run 11
+     - ``make check-ir-top`` on the layout of commit 1af19ea with the instance powers of whole run 12
 
-The power behind these figures is 134.6 mW a pipe in the pipe's sign-off of the release run, of which the SRAMs took 118 mW in its run 2 (First layout of the pipe, Sign-off, second whole run), and 1,232.7 mW for the whole block in whole run 11 of the top. The own analysis meets the top's limit and sign-off's does not, and the top's drop stays open.
+The power behind these figures is 134.6 mW a pipe in the pipe's sign-off of the release run, of which the SRAMs took 118 mW in its run 2 (First layout of the pipe, Sign-off, second whole run), and 1,232.9 mW for the whole block in whole run 12 of the top. The own analysis meets the top's limit and sign-off's does not, and the top's drop stays open.
 
 Reset
 -----

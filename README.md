@@ -4,41 +4,41 @@
 
 ![nsh_classifier, routed](runs/nsh_classifier_final.png)
 
-The routed top of commit 482f903 (`build/nsh_classifier/final.png`, scaled to 1,400 pixels): the south and north rows of four pipes (shown by their abstracts), the spine between them, the lanes climbing the two lane channels from their feet on the south edge and the results leaving at the channels' heads on the north edge (M7, pink), the bus entering west and leaving east along the spine (M6, blue), and the configuration hold's wires along the south strip between the channels' feet.
+The routed top of commit 1af19ea (`build/nsh_classifier/final.png`, scaled to 1,400 pixels): the south and north rows of four pipes (shown by their abstracts), the spine between them, the lanes climbing the two lane channels from their feet on the south edge and the results leaving at the channels' heads on the north edge (M7, pink), the bus entering west and leaving east along the spine (M6, blue), and the configuration hold's wires along the south strip between the channels' feet.
 
-**Status: not signed off.** Release 1.0 (below) was built by one `make -k signoff` from a clean checkout of commit 99f0e0b. Since then the top has gained a timing ECO stage on its routed database, a denser grid in its strips and spine, an M9 mesh with shared bump rows, and a hook that removes the grid's narrow supply shapes at the edges (runs/nsh_classifier_eco.rst, runs/nsh_classifier_mesh.rst, runs/nsh_classifier_grid_edge.rst). Every lane's ready falls in the cycle after lane 0 takes a configuration packet's last flit, as the interface document states, through one register between the lane channels (`config_hold`), and the shift mode of both levels times `scan_en` from its port (runs/nsh_classifier_config_hold.rst). A second timing ECO stage reads the constraints against the routed clock tree and puts delay cells in front of the clock pins of port registers that end far before the others, of clock gates whose enable or registers' inputs are short (runs/nsh_classifier_port_skew.rst), and of registers whose inputs still miss. The clock balance sizes one delay cell at the early tree's root only, the clock buffer island keeps only the trunk's two buffers, and the short clock trunk nets are held to M6 and M7 (runs/nsh_classifier_clock_balance.rst). The pipe keeps SIGNOFF PASS (28 checks, its layout unchanged). On the layout of commit 482f903, whole run 11 of the top passed 25 checks, DRC, routing, electrical, equivalence, crossings, levels and the function checks among them; LVS failed on two n-wells in the clock buffer island's rows, which the island's placement blockages kept free of fillers, and clocks on five port registers up to 37.7 ps from their mean against 34.5 ps; slack and the static drop stand open. Setup misses by up to 5.4 ps on 31 endpoints, lane 0's data inputs and the scan inputs into pipe 0's dispatch stage, paths that carry hold buffers from the pins. Flat timing reads insertion 725.7 ps and boundary skew 67.93 ps, over the 650 ps and 60 ps limits, and flat setup -4.88 ps on 28 endpoints. Every miss stands in `signoff/pending` with its figure and cause, and the record of each deciding run is in [runs/](runs/index.rst).
+**Status: not signed off.** Release 1.0 (below) was built by one `make -k signoff` from a clean checkout of commit 99f0e0b. Since then the top has gained a timing ECO stage on its routed database, a denser grid in its strips and spine, an M9 mesh with shared bump rows, and a hook that removes the grid's narrow supply shapes at the edges (runs/nsh_classifier_eco.rst, runs/nsh_classifier_mesh.rst, runs/nsh_classifier_grid_edge.rst). Every lane's ready falls in the cycle after lane 0 takes a configuration packet's last flit, as the interface document states, through one register between the lane channels (`config_hold`), and the shift mode of both levels times `scan_en` from its port (runs/nsh_classifier_config_hold.rst). A second timing ECO stage puts delay cells in front of the clock pins of port registers that end far before the others, of clock gates whose enable or registers' inputs are short (runs/nsh_classifier_port_skew.rst), of registers whose inputs still miss and of early registers at the pipes' pins. The clock balance sizes one delay cell at the early tree's root only, the clock buffer island keeps only the trunk's two buffers, and the short clock trunk nets are held to M6 and M7 (runs/nsh_classifier_clock_balance.rst). A third ECO stage reads the port budgets on the final tree, takes surplus hold buffers out of input paths that miss setup, gives a clock gate whose enable is short the LVT gate, and fills the clock buffer island (runs/nsh_classifier_budgets.rst). The pipe keeps SIGNOFF PASS (28 checks, its layout unchanged). On the layout of commit 1af19ea, whole run 12 of the top passed 27 checks, slack (setup +1.2 ps, hold +3.4 ps), LVS, DRC, routing, electrical, equivalence, crossings, levels and the function checks among them; clocks failed on the port-register skew of `core_clk`, 37.1 ps against 34.5 ps on 206 of 2,595 port registers, lane 2's port registers, which the LVT gate of their clock gate moved about 11 ps earlier; the static drop stands open. Flat timing reads boundary skew 57.60 ps within its 60 ps limit, insertion 725.7 ps over the 650 ps limit, and flat setup -1.55 ps on one path inside the top that sign-off reads at +15.2 ps. Every miss stands in `signoff/pending` with its figure and cause, and the record of each deciding run is in [runs/](runs/index.rst).
 
 ## Targets and measured results
 
-A row names its run. The release run is `make -k signoff` on an empty build folder at commit 99f0e0b (runs/release_1_0.rst). The delivered layout is the top built at commit 482f903 (final DEF md5 434d78364bf7f7ffe55c9ed40c5b70ce, the same from two builds); whole run 11 of the top is `signoff run signoff/nsh_classifier.toml -j 10 --record` on it, and its own checks come from the scripts that the make targets named run, on the same layout (runs/nsh_classifier_clock_balance.rst). The whole run of the pipe at commit fa27a39 is `signoff run signoff/nsh_pipe.toml -j 4 --record` on the pipe's layout, which is unchanged since the release run.
+A row names its run. The release run is `make -k signoff` on an empty build folder at commit 99f0e0b (runs/release_1_0.rst). The delivered layout is the top built at commit 1af19ea (final DEF md5 5a6473742dc065f236b47967691b6d19); whole run 12 of the top is `signoff run signoff/nsh_classifier.toml -j 10 --record` on it, and its own checks come from the scripts that the make targets named run, on the same layout (runs/nsh_classifier_budgets.rst). The whole run of the pipe at commit fa27a39 is `signoff run signoff/nsh_pipe.toml -j 4 --record` on the pipe's layout, which is unchanged since the release run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| latency, last header flit to result | 20 cycles | 18 cycles for a data packet, 19 for a configuration packet without contention | whole run 11 of the top, bench (`test=latency`, `test=config_gap`) |
-| throughput, four lanes back to back | 3.8 flits a cycle | 4.0 | whole run 11 of the top, bench |
-| mutants | the command's thresholds | passed at both levels; the top's two survivors are listed under Open items | whole run 11 of the top; whole run of the pipe at commit fa27a39 |
-| coverage of lines and branches | 90% | passed at both levels | whole run 11 of the top; whole run of the pipe at commit fa27a39 |
+| latency, last header flit to result | 20 cycles | 18 cycles for a data packet, 19 for a configuration packet without contention | whole run 12 of the top, bench (`test=latency`, `test=config_gap`) |
+| throughput, four lanes back to back | 3.8 flits a cycle | 4.0 | whole run 12 of the top, bench |
+| mutants | the command's thresholds | passed at both levels; the top's two survivors are listed under Open items | whole run 12 of the top; whole run of the pipe at commit fa27a39 |
+| coverage of lines and branches | 90% | passed at both levels | whole run 12 of the top; whole run of the pipe at commit fa27a39 |
 | pipe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with `scan_en` timed in the shift mode; die 45,007.9 um2 against the 45,050 um2 goal | whole run of the pipe at commit fa27a39 (final DEF md5 9c3f923f...) |
 | pipe setup and hold slack, SS_aged and FF, OCV | 0 ps | setup +27.3 ps, hold +12.4 ps (estimate: SRAM paths) | whole run of the pipe at commit fa27a39 |
 | pipe static IR drop | 1.0% | 0.96% (6.75 mV; estimate on assumed SRAM power) | release run, commit 99f0e0b (the pipe's layout is unchanged since) |
-| top setup slack, SS_aged | 0 ps | -5.4 ps on 31 endpoints, -70.3 ps in all: lane 0's data inputs into `u_port0` and scan inputs into `u_dispatch0`, one lane 2 gate enable (-2.9 ps) and one merge register (-0.2 ps); `config_hold`'s input path +0.4 ps, its paths to the ready pins +45.4 ps or more | whole run 11 of the top |
-| top hold slack, SS_aged and FF | 0 ps | +8.3 ps | whole run 11 of the top |
-| transition, data pins, SS_aged | 100 ps | no pin over its limit (electrical 13 of 13) | whole run 11 of the top |
-| port-register skew, both clocks | 34.5 ps core_clk, 40 ps buf_clk | buf_clk met; core_clk 37.7 ps at func SS_aged on 5 of 2,595 port registers, the worst lane 3's `open_q` (clocks 15 of 16) | whole run 11 of the top |
-| top static IR drop | 2.0% | 13.36% VDD, 12.49% VSS at the pipes' centres, where the analysis draws each pipe's current; up to 9.1% and 9.5% in the top's own cells at the die's north corners | whole run 11 of the top |
-| top static IR drop, pipes' current along their straps | 2.0% | 1.63% VDD at a node of `u_pipe6`, 1.75% VSS at `buf_clk_island`, the clock buffer island in the clock channel | `make check-ir-top` on the instance powers of whole run 11 |
-| top DRC | no class beyond a stock block's | pass (3 of 3) on the deck's sample of 1,167 of 5,831 windows | whole run 11 of the top |
-| top equivalence, gate-level simulation | pass | pass | whole run 11 of the top |
-| top LVS | pass | 6 of 7: the wells item fails on two n-wells that reach no tap, in the clock buffer island's two trunk-buffer rows | whole run 11 of the top |
-| top routing | pass | pass (6 of 6) | whole run 11 of the top |
-| insertion delay, core_clk to any flop, flat | 650 ps | 725.7 ps to the latest SRAM clock pin, 691.4 ps to the latest flop | `make check-flat-timing` |
-| skew across the pipe boundary, flat | 60 ps | 67.93 ps (SS_aged), 37.01 ps (FF) | `make check-flat-timing` |
-| flat setup and hold, both levels together | 0 ps | setup -4.88 ps on 28 endpoints (func, SS_aged): scan inputs into `u_dispatch0` and lane 0's data inputs into `u_port0`; hold met (+8.97 ps at FF); shift mode met | `make check-flat-timing` |
+| top setup slack, SS_aged | 0 ps | +1.2 ps (`scan_in[5]` into `u_dispatch0.in_data[229]` SI); 30 input paths from lane 0 and the scan inputs under +5 ps; `config_hold`'s input path +6.9 ps, the ready pins +61.9 ps or more, the result pins +49.3 ps or more | whole run 12 of the top |
+| top hold slack, SS_aged and FF | 0 ps | +3.4 ps (FF, a scan hop in lane 1's FIFO); port inputs +10.5 ps or more | whole run 12 of the top |
+| transition, data pins, SS_aged | 100 ps | no pin over its limit (electrical 13 of 13) | whole run 12 of the top |
+| port-register skew, both clocks | 34.5 ps core_clk, 40 ps buf_clk | buf_clk met; core_clk 37.1 ps at func SS_aged on 206 of 2,595 port registers, lane 2's port registers behind its port gate, the worst `u_port2.port_data[30]` (clocks 15 of 16) | whole run 12 of the top |
+| top static IR drop | 2.0% | 13.36% VDD, 12.49% VSS at the pipes' centres, where the analysis draws each pipe's current; up to 9.1% and 9.5% in the top's own cells at the die's north corners | whole run 12 of the top |
+| top static IR drop, pipes' current along their straps | 2.0% | 1.63% VDD at a node of `u_pipe6`, 1.75% VSS at `buf_clk_island`, the clock buffer island in the clock channel | `make check-ir-top` on the instance powers of whole run 12 |
+| top DRC | no class beyond a stock block's | pass (3 of 3) on the deck's sample of 1,167 of 5,831 windows | whole run 12 of the top |
+| top equivalence, gate-level simulation | pass | pass | whole run 12 of the top |
+| top LVS | pass | pass (7 of 7) | whole run 12 of the top |
+| top routing | pass | pass (6 of 6) | whole run 12 of the top |
+| insertion delay, core_clk to any flop, flat | 650 ps | 725.7 ps to the latest SRAM clock pin, 691.8 ps to the latest flop | `make check-flat-timing` |
+| skew across the pipe boundary, flat | 60 ps | 57.60 ps (SS_aged), 30.07 ps (FF) | `make check-flat-timing` |
+| flat setup and hold, both levels together | 0 ps | setup -1.55 ps on 1 endpoint (func, SS_aged): `u_fifo0.head_q[75]` to `u_command_east.copy_data[75]`, which sign-off reads at +15.2 ps; hold met (+3.78 ps at FF); shift mode met | `make check-flat-timing` |
 | clock-trunk wire on the named layers | 95% | pipe 98.1% on M5-M6, top 97.7% on M6-M7 | pipe: `make check-layout-pipe` on its layout (unchanged since commit 91cff82); top: `make check-layout-top` |
-| SLVT share | 35% of instances | pipe 9.3%, top 28.9% | as the row above |
+| SLVT share | 35% of instances | pipe 9.3%, top 29.0% | as the row above |
 | top die area | 590,000 um2 | 575,268 um2 (1,183.68 x 486.00 um) | release run (commit 99f0e0b), goals; the outline is unchanged since |
 | pipe cells (synthesized) | 72,000 planned | 28,424 | release run, commit 99f0e0b; the pipe is unchanged since |
-| top cells of its own (synthesized) | 64,000 planned | 36,908 | whole run 11 of the top (`synth_cells`) |
+| top cells of its own (synthesized) | 64,000 planned | 36,908 | whole run 12 of the top (`synth_cells`) |
 
 Figures from a sign-off run rest on the SRAMs' single typical timing view, scaled for the aged corner, and are estimates for paths through the SRAMs. Figures of the top rest on the pipe's abstract and timing views.
 
@@ -63,7 +63,7 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts with the 
 |---|---|
 | `make ci` | the test command: the aged view and its test, the four-state reset simulation, bench, coverage and mutants at both levels, both levels to GDS, routed slack and routing at both levels, early sign-off on both placed layouts, the floorplan and scan check, the layout figures and the scan shift at both levels, the equivalence of each level's last netlist to the RTL, and the tests of the own checks. The function checks run beside the layouts, and each level's sign-off runs beside the next build step (scripts/ci.sh) |
 | `make nsh_pipe_final nsh_pipe_views` | the pipe from RTL to GDS, LEF and timing views |
-| `make nsh_classifier_final` | the top from RTL to GDS, with the two timing ECO stages on its routed database (953 s and 1,058 s at 8 threads beside a whole sign-off run, at commit 482f903) |
+| `make nsh_classifier_final` | the top from RTL to GDS, with the three timing ECO stages on its routed database (1,425 s, 891 s and 546 s at 8 threads beside other runs, at commit 1af19ea) |
 | `make handoff` | each level's GDS, LEF, Liberty at SS_aged, TT and FF, final netlist, SPEF by corner and SDC by mode, with the sign-off reports and the own checks' reports, in build/handoff (needs a whole sign-off run of each level on the final layouts) |
 | `make check-ir-top` | static drop of the routed top with each pipe's current drawn along its supply straps, on the instance powers of the top's last whole sign-off run (about 25 minutes; outside CI). It stands beside sign-off's drop check, whose model of a hardened block draws the current at the centres of its pin shapes |
 | `make check-flat-timing` | flat timing of the routed top with each pipe's netlist and parasitics, both modes, SS_aged and FF, with insertion delay and boundary skew (about 8 minutes and 25 GB; outside CI) |
@@ -86,13 +86,13 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts with the 
 
 ## Open items
 
-Every check that does not pass stands in `signoff/pending` with its reason and figure. On the layout of commit 482f903 (whole run 11 of the top and the own checks, runs/nsh_classifier_clock_balance.rst):
+Every check that does not pass stands in `signoff/pending` with its reason and figure. On the layout of commit 1af19ea (whole run 12 of the top and the own checks, runs/nsh_classifier_budgets.rst):
 
-- Setup at sign-off: -5.4 ps on 31 endpoints, -70.3 ps in all: 16 scan inputs into the first flops of their chains at pipe 0's dispatch stage and 13 of lane 0's data inputs into its port registers, whose paths carry hold buffers from the pins, one lane 2 gate enable (-2.9 ps) and one merge register (-0.2 ps). The flow reads the input paths about 5 ps better than sign-off, since it picks the register that the port budgets count from over both its corners where sign-off picks it at each corner alone; and its hold repair, at both corners in one session, put in more hold buffers than sign-off's fast corner needs: the four worst of these paths hold by 29.4 to 45.5 ps at FF in sign-off's own timing of this layout. Trimming hold buffers against each corner alone is the fix in view; it was not built. The flow also reads the paths to output ports about 40 ps short of sign-off.
-- Flat timing (`make check-flat-timing`): 20 of 23 pass; insertion 725.7 ps to the latest SRAM clock pin and 691.4 ps to the latest flop against 650 ps; boundary skew 67.93 ps at SS_aged against 60 ps (37.01 ps at FF), from `u_dispatch4.in_lane[0]` to `u_pipe4/flit_tag[3]`; setup -4.88 ps on 28 lane and scan inputs, whose budget the flat constraints count from the register nearest the mean of all registers, which the pipes dominate. The top's own tree is shaped around the configuration hold's branch down the clock channel (45.7 ps of skew at the tree builder's estimate, against 14.8 ps before the hold). Holding the register out of the tree builder gave 11.3 ps, but the first ECO stage did not close on the trees that this gave, so the register stays in the tree.
+- Port-register skew at sign-off: 37.1 ps against 34.5 ps on 206 of `core_clk`'s 2,595 port registers, lane 2's port registers behind `u_port2.u_port_gate`. The third ECO stage gave that gate the LVT gate, whose enable setup is about 16 ps shorter, to mend the enable's miss; its clock-to-output is also about 10 ps shorter, and the gate step does not check the port registers' offset from their mean, which the registers behind it had at 21 ps early in the flow's reading before the swap. The fix in view is to hold the gate step to the port-register bounds of the second ECO stage, or to give the gate's output a delay cell that restores its registers' arrival; neither was built.
+- Flat timing (`make check-flat-timing`): 21 of 23 pass; insertion 725.7 ps to the latest SRAM clock pin and 691.8 ps to the latest flop against 650 ps, not back at the 716.0 ps of the layout of commit 2c6a3ce. The top's own tree is shaped around the configuration hold's branch down the clock channel (45.7 ps of skew at the tree builder's estimate, against 14.8 ps before the hold); a skew limit on the tree builder reached 9.0 ps but took its latency to 721 to 730 ps, and holding the register out of the tree builder did not let the first ECO stage close, so neither is in the flow. Flat setup reads -1.55 ps on one path inside the top, which sign-off reads at +15.2 ps, since flat timing takes the top's wires from the flow's own extraction.
+- Margins: in whole run 12 setup has +1.2 ps and 30 input paths less than +5 ps, and hold +3.4 ps.
 - Static drop: sign-off reads 13.36% on VDD and 12.49% on VSS at the pipes' centres, where it draws each pipe's current, and up to 9.1% and 9.5% in the top's own cells at the die's north corners. The own check, which spreads each pipe's current along its straps, reads 1.63% on VDD and 1.75% on VSS. On an earlier layout, with each pipe's current drawn at three points a strap, as sign-off draws it, the own check read 6.48% at sign-off's worst pipe node and 5.2% at sign-off's worst corner cell; the two analyses differ by about a factor of two on those nodes, which is not explained, so the row stays open, not 'tool:'. The SRAM power counted (118 mW a pipe against 49 mW from the specification's figures) makes the figures pessimistic.
 - A configuration command waits alone: lane 0 takes no packet while one waits, so back-to-back commands take about five cycles each without contention, and the configuration-heavy bench runs take more cycles than before (`config` 9,068 against 4,970 at 16 slots). At 8 slots the bench's `latency`, `workload` and `tlv_chains` runs fail on their 16-slot figures (an 18-cycle latency, full throughput, and the watchdog's 40,000 cycles, which `tlv_chains` passed on the RTL of commit 96e9e3c); `config_gap` passes there.
 - Mutants: two survivors at the top, `u_command_east.copy_data[461]` (a byte that every pipe ignores) and the reset of pipe 4's `res_valid` (hidden at the ports by the result registers' own reset). The pipe's survivor of the release run is caught by a directed round of the TLV chain test.
 - In the flow's own timing the leaf buffer that now stands at the clock channel's foot has 78.6 ps of transition at its input, against the constraints' 50 ps clock-path limit; sign-off's electrical check passes (its worst pin is a data pin at 94.7 ps against 100 ps). Giving that wire a driver of its own moved the first ECO stage far from closing in two trials.
-- LVS: two n-wells in the clock buffer island's rows reach no tap. The placement blockages that keep the repairs out of the island also keep the fillers out. A trial that removes them after the second ECO stage's last repair and fills the island (164 fillers, the rest of the layout unchanged) is in runs/nsh_classifier_clock_balance.rst; it is not in the flow, since whole run 11 judged the layout without it.
-- The integration run has not been tried on this layout. The top was built twice to the same final DEF: once at commit 482f903, and once in a trial folder from flow files that differed only in comments and two unused names.
+- No integration run of this commit was made; with the third ECO stage the top's build takes about 55 minutes at 8 threads.
