@@ -1,5 +1,5 @@
 // The LVT clock gate, which the top's third ECO stage puts in where a gate's enable is
-// short; same function and pins as ICGx1_ASAP7_75t_R.
+// short; same function and pins as ICGx1_ASAP7_75t_R, whose model it uses.
 module ICGx1_ASAP7_75t_L (
   output logic GCLK,
   input  logic ENA,
@@ -7,15 +7,6 @@ module ICGx1_ASAP7_75t_L (
   input  logic CLK
 );
 
-  // enable latch, open while the clock is low
-  logic enable_latched;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latched = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latched;
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
 
 endmodule
