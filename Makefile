@@ -70,6 +70,19 @@ scan-shift-top:
 test-scan-shift:
 	bash tests/scan_shift_test.sh
 
+# clock-path slew of each level's routed layout against the SDC's clock-path limit, both modes
+# at SS_aged, TT and FF, on the parasitics of the level's last sign-off run (or those that
+# CLOCK_SLEW_SIGNOFF names), which sign-off's electrical check does not judge
+.PHONY: check-clock-slew-pipe check-clock-slew-top test-clock-slew
+check-clock-slew-pipe:
+	bash checks/clock_slew.sh nsh_pipe
+
+check-clock-slew-top:
+	bash checks/clock_slew.sh nsh_classifier
+
+test-clock-slew:
+	bash tests/clock_slew_test.sh
+
 # static drop of the top with each pipe's current drawn along its supply straps, on the
 # instance powers of the top's last whole sign-off run (outside CI)
 .PHONY: check-ir-top test-ir-spread
@@ -97,7 +110,8 @@ signoff-top: signoff-pipe nsh_classifier_final
 
 .PHONY: own-checks
 own-checks: reset-simulation equivalence-pipe equivalence-top check-floorplan-pipe check-floorplan-top \
-  check-layout-pipe check-layout-top scan-shift-pipe scan-shift-top check-flat-timing check-ir-top
+  check-layout-pipe check-layout-top scan-shift-pipe scan-shift-top check-clock-slew-pipe check-clock-slew-top \
+  check-flat-timing check-ir-top
 
 clean:
 	rm -rf $(BUILD)/*

@@ -86,6 +86,8 @@ pipe_make_checks() {
 
 pipe_signoff() {
     step nsh_pipe_routed signoff run signoff/nsh_pipe.toml --only slack,routing --out "$out/nsh_pipe_routed"
+    step nsh_pipe_clock_slew env CLOCK_SLEW_SIGNOFF="$out/nsh_pipe_routed/parasitics" \
+        make --no-print-directory check-clock-slew-pipe
     step nsh_pipe_early signoff run signoff/nsh_pipe.toml --early build/nsh_pipe/placed.def --out "$out/nsh_pipe_early"
 }
 
@@ -96,6 +98,8 @@ top_routed() {
     local routing=$!
     step nsh_classifier_slack signoff run signoff/nsh_classifier.toml --only slack \
         --out "$out/nsh_classifier_slack"
+    step nsh_classifier_clock_slew env CLOCK_SLEW_SIGNOFF="$out/nsh_classifier_slack/parasitics" \
+        make --no-print-directory check-clock-slew-top
     wait "$routing"
 }
 
@@ -121,6 +125,7 @@ layout_chain() {
         else
             skipped nsh_classifier_routing nsh_classifier_layout
             skipped nsh_classifier_slack nsh_classifier_layout
+            skipped nsh_classifier_clock_slew nsh_classifier_layout
         fi
     else
         skipped nsh_classifier_layout nsh_pipe_layout
@@ -137,13 +142,14 @@ wait "$function_pid" "$layout_pid"
 # the own checks' tests, each on a bad input
 step layout_figures_test make test-layout
 step scan_shift_test make test-scan-shift
+step clock_slew_test make test-clock-slew
 
 # every verdict, in the order of the steps
 names=(aged aged_test reset_simulation nsh_pipe_function nsh_classifier_function
-    nsh_pipe_layout nsh_pipe_routed nsh_pipe_early nsh_pipe_floorplan nsh_pipe_layout_figures
+    nsh_pipe_layout nsh_pipe_routed nsh_pipe_clock_slew nsh_pipe_early nsh_pipe_floorplan nsh_pipe_layout_figures
     nsh_pipe_scan_shift nsh_pipe_equivalence nsh_classifier_layout nsh_classifier_routing nsh_classifier_slack
-    nsh_classifier_early nsh_classifier_floorplan nsh_classifier_layout_figures
-    nsh_classifier_scan_shift nsh_classifier_equivalence layout_figures_test scan_shift_test)
+    nsh_classifier_clock_slew nsh_classifier_early nsh_classifier_floorplan nsh_classifier_layout_figures
+    nsh_classifier_scan_shift nsh_classifier_equivalence layout_figures_test scan_shift_test clock_slew_test)
 passed=0
 failures=()
 echo "verdicts:"

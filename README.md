@@ -31,7 +31,8 @@ A row names its run. The release run is `make -k signoff` on an empty build fold
 | top equivalence, gate-level simulation | pass | pass | whole run 12 of the top |
 | top LVS | pass | pass (7 of 7) | whole run 12 of the top |
 | top routing | pass | pass (6 of 6) | whole run 12 of the top |
-| insertion delay, core_clk to any flop, flat | 650 ps | 725.7 ps to the latest SRAM clock pin, 691.8 ps to the latest flop | `make check-flat-timing` |
+| insertion delay, core_clk to any flop, flat | 650 ps | 725.7 ps to the latest SRAM clock pin, 691.8 ps to the latest flop | `make check-clock-slew-pipe`, `make check-clock-slew-top` | the slew of every pin on a clock path of the level's routed netlist against the SDC's clock-path limit (`set_max_transition -clock_path`, 50 ps), both modes at SS_aged, TT and FF, on the parasitics of the level's last sign-off run; sign-off's electrical check does not judge that limit, and this check stands in for it. `make test-clock-slew` runs it on the cases in tests/cases/clock_slew |
+| `make check-flat-timing` |
 | skew across the pipe boundary, flat | 60 ps | 57.60 ps (SS_aged), 30.07 ps (FF) | `make check-flat-timing` |
 | flat setup and hold, both levels together | 0 ps | setup -1.55 ps on 1 endpoint (func, SS_aged): `u_fifo0.head_q[75]` to `u_command_east.copy_data[75]`, which sign-off reads at +15.2 ps; hold met (+3.78 ps at FF); shift mode met | `make check-flat-timing` |
 | clock-trunk wire on the named layers | 95% | pipe 98.1% on M5-M6, top 97.7% on M6-M7 | pipe: `make check-layout-pipe` on its layout (unchanged since commit 91cff82); top: `make check-layout-top` |
@@ -61,13 +62,13 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts with the 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the aged view and its test, the four-state reset simulation, bench, coverage and mutants at both levels, both levels to GDS, routed slack and routing at both levels, early sign-off on both placed layouts, the floorplan and scan check, the layout figures and the scan shift at both levels, the equivalence of each level's last netlist to the RTL, and the tests of the own checks. The function checks run beside the layouts, and each level's sign-off runs beside the next build step (scripts/ci.sh) |
+| `make ci` | the test command: the aged view and its test, the four-state reset simulation, bench, coverage and mutants at both levels, both levels to GDS, routed slack and routing at both levels, early sign-off on both placed layouts, the clock-path slew of both routed layouts, the floorplan and scan check, the layout figures and the scan shift at both levels, the equivalence of each level's last netlist to the RTL, and the tests of the own checks. The function checks run beside the layouts, and each level's sign-off runs beside the next build step (scripts/ci.sh) |
 | `make nsh_pipe_final nsh_pipe_views` | the pipe from RTL to GDS, LEF and timing views |
 | `make nsh_classifier_final` | the top from RTL to GDS, with the three timing ECO stages on its routed database (1,425 s, 891 s and 546 s at 8 threads beside other runs, at commit 1af19ea) |
 | `make handoff` | each level's GDS, LEF, Liberty at SS_aged, TT and FF, final netlist, SPEF by corner and SDC by mode, with the sign-off reports and the own checks' reports, in build/handoff (needs a whole sign-off run of each level on the final layouts) |
 | `make check-ir-top` | static drop of the routed top with each pipe's current drawn along its supply straps, on the instance powers of the top's last whole sign-off run (about 25 minutes; outside CI). It stands beside sign-off's drop check, whose model of a hardened block draws the current at the centres of its pin shapes |
 | `make check-flat-timing` | flat timing of the routed top with each pipe's netlist and parasitics, both modes, SS_aged and FF, with insertion delay and boundary skew (about 8 minutes and 25 GB; outside CI) |
-| `make own-checks` | every own check: reset simulation, equivalence, floorplan and scan, layout figures, scan shift, flat timing and the top's drop with the pipes' current spread |
+| `make own-checks` | every own check: reset simulation, equivalence, floorplan and scan, layout figures, scan shift, clock-path slew, flat timing and the top's drop with the pipes' current spread |
 | `make model` | the two protocol models of dispatch, credits, token drain and collector (outside CI) |
 | `make signoff` | every level from a clean checkout to GDS, then a whole sign-off run of each and the project's own checks; `make -k signoff` goes on to the own checks where a level fails |
 | `signoff run signoff/nsh_pipe.toml` | a whole sign-off run of the pipe (about 13 minutes on ten cores in the release run) |
