@@ -48,10 +48,8 @@ foreach net [$block getNets] {
 # at the far ends of the channels, 80 to 85 um from an ungated leaf: the first buffer stands
 # beside the leaf and drives the way out, the second stands at the pin.
 # The row pieces beside an SRAM are fed by one VDD strap each, since the SRAM's halo
-# cuts the others. The second buffer, which drives only the pin, goes in as a small one and
-# stands on that strap, to keep the drop in the thin rails low; the clock-path slew repair
-# below sizes it up where the SRAM's 25 fF clock pin needs it, and gives the longest ways
-# out a repeater.
+# cuts the others. The second buffer, which drives only the pin, is a small one and stands
+# on that strap, to keep the drop in the thin rails low.
 set memory_buffers [list [lindex $::env(CTS_BUF_LIST) end] BUFx8_ASAP7_75t_L]
 set straps {}
 foreach wire [[$block findNet VDD] getSWires] {
@@ -141,14 +139,6 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Clock-path slews: the SRAM clock buffers load the tree's nets beside them, and each SRAM
-# clock pin is a large load. The target lies 5 ps below the SDC's limit, since the placement
-# estimate reads these nets' slews above their extracted ones.
-source [file join [file dirname [info script]] .. common clock_slew.tcl]
-repair_clock_slew 45 $::env(CTS_BUF_LIST) {estimate_parasitics -placement}
-detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
