@@ -1,7 +1,8 @@
 # usage: LEVEL=nsh_classifier|nsh_pipe MODE=func|shift CORNER=SS_aged|TT|FF sta -no_init -exit checks/clock_slew.tcl
 # (checks/clock_slew.sh sets the other variables)
-# Slew of every pin on a clock path against the SDC's clock-path limit (set_max_transition
-# -clock_path), on one level's routed netlist and parasitics, in one mode at one corner.
+# Slew of every pin on a clock path, the level's clock ports among them, against the SDC's
+# clock-path limit (set_max_transition -clock_path), on one level's routed netlist and
+# parasitics, in one mode at one corner.
 # A hardened pipe in the top is read as its Liberty view: its own pins are the pipe level's.
 set passed 0
 set failed 0
@@ -161,11 +162,15 @@ if {$unannotated > 0} {
   abort "$unannotated drivers have no parasitics in $spef"
 }
 
-# clock-path pins over the limit, worst first
+# clock-path pins over the limit, worst first: the cells' pins and the level's own ports
 set clock_pins 0
 set over {}
 set worst {"" 0.0}
-foreach pin [get_pins -hierarchical *] {
+set pins [get_pins -hierarchical *]
+foreach port [get_ports *] {
+  lappend pins [sta::get_port_pin $port]
+}
+foreach pin $pins {
   if {![sta::is_clock $pin]} {
     continue
   }

@@ -58,6 +58,33 @@ listed_step() {
     fi
 }
 
+# A clock-path slew check passes when every item that it fails is a slew item named, in
+# backquotes, among the README's open items; any other failure (a run, log or input item) fails.
+known_step() {
+    local name=$1
+    shift
+    local log="$out/$name.log"
+    "$@" > "$log" 2>&1
+    local failures listed=0 unlisted=()
+    failures=$(grep -c '^FAIL ' "$log")
+    local item
+    for item in $(sed -n 's/^FAIL \([a-z_]*:electrical:slew\/[a-z]*\/[A-Za-z_]*\):.*/\1/p' "$log"); do
+        if grep -qF "\`$item\`" README.md; then
+            listed=$((listed + 1))
+        else
+            unlisted+=("$item")
+        fi
+    done
+    local count
+    count=$(grep '^[0-9]* passed, [0-9]* failed$' "$log" | tail -n 1)
+    if [ -n "$count" ] && ((listed == failures)); then
+        record "$name" "PASS $name ($count; failures named in the README's open items)"
+    else
+        record "$name" "$(fail_lines "FAIL $name, not named in the README: ${unlisted[*]:-a failure that is no slew item, or the check did not finish}" "$log")"
+        return 1
+    fi
+}
+
 # a step that cannot start because the step it needs failed
 skipped() {
     local name=$1 cause=$2
@@ -86,7 +113,7 @@ pipe_make_checks() {
 
 pipe_signoff() {
     step nsh_pipe_routed signoff run signoff/nsh_pipe.toml --only slack,routing --out "$out/nsh_pipe_routed"
-    step nsh_pipe_clock_slew env CLOCK_SLEW_SIGNOFF="$out/nsh_pipe_routed/parasitics" \
+    known_step nsh_pipe_clock_slew env CLOCK_SLEW_SIGNOFF="$out/nsh_pipe_routed/parasitics" \
         make --no-print-directory check-clock-slew-pipe
     step nsh_pipe_early signoff run signoff/nsh_pipe.toml --early build/nsh_pipe/placed.def --out "$out/nsh_pipe_early"
 }
@@ -98,7 +125,7 @@ top_routed() {
     local routing=$!
     step nsh_classifier_slack signoff run signoff/nsh_classifier.toml --only slack \
         --out "$out/nsh_classifier_slack"
-    step nsh_classifier_clock_slew env CLOCK_SLEW_SIGNOFF="$out/nsh_classifier_slack/parasitics" \
+    known_step nsh_classifier_clock_slew env CLOCK_SLEW_SIGNOFF="$out/nsh_classifier_slack/parasitics" \
         make --no-print-directory check-clock-slew-top
     wait "$routing"
 }

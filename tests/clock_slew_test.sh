@@ -51,7 +51,7 @@ expect_failure() {
 expect_pass short_wire $cases/clock_tree.sdc $cases/short_wire.spef
 # over the clock-path limit at SS_aged, within it at FF
 check mid_wire $cases/clock_tree.sdc $cases/mid_wire.spef
-if grep -q '^FAIL nsh_pipe:electrical:slew/func/SS_aged: 2 of 5 clock-path pins' "$work/mid_wire.out" &&
+if grep -q '^FAIL nsh_pipe:electrical:slew/func/SS_aged: 2 of 6 clock-path pins' "$work/mid_wire.out" &&
     grep -q '^PASS nsh_pipe:electrical:slew/func/FF:' "$work/mid_wire.out" &&
     [ "$(tail -n 1 "$work/mid_wire.out")" = "1 passed, 1 failed" ]; then
     pass "mid_wire: $(grep -m 1 '^FAIL' "$work/mid_wire.out" | cut -c1-160)"
