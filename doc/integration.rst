@@ -120,6 +120,8 @@ The block's insertion budget from ``core_clk`` to any flop is 650 ps, 360 ps of 
 
 The top's second ECO stage puts delay cells in front of the clock pins of port registers that end more than 30 ps before the mean of their clock's port registers, of clock gates whose enable or registers' inputs are short, which moves a gate's registers later with it, of registers whose data inputs still miss, a port register among them to at most 30 ps after the mean, and of registers at the pipes' pins that end more than 30 ps before the mean of those registers. On the delivered layout (commit 1af19ea, whole run 12 of the top, sign-off's clocks check) ``buf_clk``'s port registers lie within their limit, and 206 of ``core_clk``'s 2,595 lie more than 34.5 ps from their mean at ``SS_aged``, the worst ``u_port2.port_data[30]`` 37.1 ps before it: lane 2's port registers, which the LVT gate that the third ECO stage gave their clock gate moved about 11 ps earlier. In flat timing the skew between the top's registers and the pipes' registers across the boundary is 57.60 ps at ``SS_aged`` and 30.07 ps at ``FF``, within the plan's 60 ps.
 
+Both levels' SDC hold every pin on a clock path to 50 ps of transition (``set_max_transition -clock_path``), which sign-off's electrical check does not judge. The own clock-path slew check (``make check-clock-slew-pipe``, ``make check-clock-slew-top``) reads, on the delivered layouts and sign-off's parasitics, 29 of the pipe's pins over it at ``SS_aged`` (54.99 ps at the worst, the SRAM clock feeds) and 31 of the top's (78.57 ps at the worst, the configuration hold's leaf at the clock channel's foot; the clock ports and the island buffers' inputs at 59.4 to 68.4 ps), and 9 of the top's at TT and at FF; the pipe meets it at TT and FF. The pins are listed in the README's open items.
+
 Port budgets
 ------------
 

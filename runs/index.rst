@@ -406,5 +406,25 @@ Each row is a run that decided something. Slack is at ``SS_aged`` for setup and 
      - 0
      - 20,552 (cells)
      - nsh_classifier_budgets.rst
+   * - pipe clock-slew trial
+     - ``nsh_pipe``
+     - commit 1d0a4c2 (reverted in a32c7f5): SRAM feeds' drivers sized up, BUFx12 at the SRAM clock pins, five repeaters; ``signoff run -j 4 --record``; not kept
+     - +27.1 (sign-off)
+     - 0 (sign-off)
+     - +12.0 (sign-off)
+     - unchanged
+     - 0
+     - 6,582 (cells)
+     - clock_path_slew.rst
+   * - top builds on the repaired pipe
+     - ``nsh_classifier``
+     - foot buffers, an island repeater, clock drivers sized on the router's estimate, a BUFx24 pipe trunk, tree distance 70 and 90 um; first ECO stage ended on 235 and 655 routing faults; not kept
+     - -35.5 (flow, ECO round 4)
+     - -355.7 (flow)
+     -
+     - routing faults in the ECO rounds
+     - 235 and 655
+     -
+     - clock_path_slew.rst
 
 Sign-off figures are also in ``runs/signoff.csv``, written by ``signoff run --record``.

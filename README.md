@@ -6,7 +6,7 @@
 
 The routed top of commit 1af19ea (`build/nsh_classifier/final.png`, scaled to 1,400 pixels): the south and north rows of four pipes (shown by their abstracts), the spine between them, the lanes climbing the two lane channels from their feet on the south edge and the results leaving at the channels' heads on the north edge (M7, pink), the bus entering west and leaving east along the spine (M6, blue), and the configuration hold's wires along the south strip between the channels' feet.
 
-**Status: not signed off.** Release 1.0 (below) was built by one `make -k signoff` from a clean checkout of commit 99f0e0b. Since then the top has gained a timing ECO stage on its routed database, a denser grid in its strips and spine, an M9 mesh with shared bump rows, and a hook that removes the grid's narrow supply shapes at the edges (runs/nsh_classifier_eco.rst, runs/nsh_classifier_mesh.rst, runs/nsh_classifier_grid_edge.rst). Every lane's ready falls in the cycle after lane 0 takes a configuration packet's last flit, as the interface document states, through one register between the lane channels (`config_hold`), and the shift mode of both levels times `scan_en` from its port (runs/nsh_classifier_config_hold.rst). A second timing ECO stage puts delay cells in front of the clock pins of port registers that end far before the others, of clock gates whose enable or registers' inputs are short (runs/nsh_classifier_port_skew.rst), of registers whose inputs still miss and of early registers at the pipes' pins. The clock balance sizes one delay cell at the early tree's root only, the clock buffer island keeps only the trunk's two buffers, and the short clock trunk nets are held to M6 and M7 (runs/nsh_classifier_clock_balance.rst). A third ECO stage reads the port budgets on the final tree, takes surplus hold buffers out of input paths that miss setup, gives a clock gate whose enable is short the LVT gate, and fills the clock buffer island (runs/nsh_classifier_budgets.rst). The pipe keeps SIGNOFF PASS (28 checks, its layout unchanged). On the layout of commit 1af19ea, whole run 12 of the top passed 27 checks, slack (setup +1.2 ps, hold +3.4 ps), LVS, DRC, routing, electrical, equivalence, crossings, levels and the function checks among them; clocks failed on the port-register skew of `core_clk`, 37.1 ps against 34.5 ps on 206 of 2,595 port registers, lane 2's port registers, which the LVT gate of their clock gate moved about 11 ps earlier; the static drop stands open. Flat timing reads boundary skew 57.60 ps within its 60 ps limit, insertion 725.7 ps over the 650 ps limit, and flat setup -1.55 ps on one path inside the top that sign-off reads at +15.2 ps. Every miss stands in `signoff/pending` with its figure and cause, and the record of each deciding run is in [runs/](runs/index.rst).
+**Status: not signed off.** Release 1.0 (below) was built by one `make -k signoff` from a clean checkout of commit 99f0e0b. Since then the top has gained a timing ECO stage on its routed database, a denser grid in its strips and spine, an M9 mesh with shared bump rows, and a hook that removes the grid's narrow supply shapes at the edges (runs/nsh_classifier_eco.rst, runs/nsh_classifier_mesh.rst, runs/nsh_classifier_grid_edge.rst). Every lane's ready falls in the cycle after lane 0 takes a configuration packet's last flit, as the interface document states, through one register between the lane channels (`config_hold`), and the shift mode of both levels times `scan_en` from its port (runs/nsh_classifier_config_hold.rst). A second timing ECO stage puts delay cells in front of the clock pins of port registers that end far before the others, of clock gates whose enable or registers' inputs are short (runs/nsh_classifier_port_skew.rst), of registers whose inputs still miss and of early registers at the pipes' pins. The clock balance sizes one delay cell at the early tree's root only, the clock buffer island keeps only the trunk's two buffers, and the short clock trunk nets are held to M6 and M7 (runs/nsh_classifier_clock_balance.rst). A third ECO stage reads the port budgets on the final tree, takes surplus hold buffers out of input paths that miss setup, gives a clock gate whose enable is short the LVT gate, and fills the clock buffer island (runs/nsh_classifier_budgets.rst). The pipe keeps SIGNOFF PASS (28 checks, its layout unchanged). On the layout of commit 1af19ea, whole run 12 of the top passed 27 checks, slack (setup +1.2 ps, hold +3.4 ps), LVS, DRC, routing, electrical, equivalence, crossings, levels and the function checks among them; clocks failed on the port-register skew of `core_clk`, 37.1 ps against 34.5 ps on 206 of 2,595 port registers, lane 2's port registers, which the LVT gate of their clock gate moved about 11 ps earlier; the static drop stands open. Sign-off's electrical check does not judge the SDC's 50 ps clock-path transition limit; the own clock-path slew check finds 29 of the pipe's pins and 31 of the top's over it at SS_aged (9 of the top's at TT and FF), which stand under Open items by name (runs/clock_path_slew.rst). Flat timing reads boundary skew 57.60 ps within its 60 ps limit, insertion 725.7 ps over the 650 ps limit, and flat setup -1.55 ps on one path inside the top that sign-off reads at +15.2 ps. Every miss that sign-off reports stands in `signoff/pending` with its figure and cause, the clock-path misses under Open items, and the record of each deciding run is in [runs/](runs/index.rst).
 
 ## Targets and measured results
 
@@ -24,6 +24,7 @@ A row names its run. The release run is `make -k signoff` on an empty build fold
 | top setup slack, SS_aged | 0 ps | +1.2 ps (`scan_in[5]` into `u_dispatch0.in_data[229]` SI); 30 input paths from lane 0 and the scan inputs under +5 ps; `config_hold`'s input path +6.9 ps, the ready pins +61.9 ps or more, the result pins +49.3 ps or more | whole run 12 of the top |
 | top hold slack, SS_aged and FF | 0 ps | +3.4 ps (FF, a scan hop in lane 1's FIFO); port inputs +10.5 ps or more | whole run 12 of the top |
 | transition, data pins, SS_aged | 100 ps | no pin over its limit (electrical 13 of 13) | whole run 12 of the top |
+| transition, clock paths (the SDC's `-clock_path` limit), SS_aged, TT and FF | 50 ps | pipe: 29 pins over at SS_aged, worst 54.99 ps, TT and FF met; top: 31 pins over at SS_aged, worst 78.57 ps, and 9 at TT and FF | `make check-clock-slew-pipe` and `make check-clock-slew-top` on the parasitics of `signoff run ... --only slack` on the layouts of commit 1af19ea (runs/clock_path_slew.rst) |
 | port-register skew, both clocks | 34.5 ps core_clk, 40 ps buf_clk | buf_clk met; core_clk 37.1 ps at func SS_aged on 206 of 2,595 port registers, lane 2's port registers behind its port gate, the worst `u_port2.port_data[30]` (clocks 15 of 16) | whole run 12 of the top |
 | top static IR drop | 2.0% | 13.36% VDD, 12.49% VSS at the pipes' centres, where the analysis draws each pipe's current; up to 9.1% and 9.5% in the top's own cells at the die's north corners | whole run 12 of the top |
 | top static IR drop, pipes' current along their straps | 2.0% | 1.63% VDD at a node of `u_pipe6`, 1.75% VSS at `buf_clk_island`, the clock buffer island in the clock channel | `make check-ir-top` on the instance powers of whole run 12 |
@@ -31,8 +32,7 @@ A row names its run. The release run is `make -k signoff` on an empty build fold
 | top equivalence, gate-level simulation | pass | pass | whole run 12 of the top |
 | top LVS | pass | pass (7 of 7) | whole run 12 of the top |
 | top routing | pass | pass (6 of 6) | whole run 12 of the top |
-| insertion delay, core_clk to any flop, flat | 650 ps | 725.7 ps to the latest SRAM clock pin, 691.8 ps to the latest flop | `make check-clock-slew-pipe`, `make check-clock-slew-top` | the slew of every pin on a clock path of the level's routed netlist against the SDC's clock-path limit (`set_max_transition -clock_path`, 50 ps), both modes at SS_aged, TT and FF, on the parasitics of the level's last sign-off run; sign-off's electrical check does not judge that limit, and this check stands in for it. `make test-clock-slew` runs it on the cases in tests/cases/clock_slew |
-| `make check-flat-timing` |
+| insertion delay, core_clk to any flop, flat | 650 ps | 725.7 ps to the latest SRAM clock pin, 691.8 ps to the latest flop | `make check-flat-timing` |
 | skew across the pipe boundary, flat | 60 ps | 57.60 ps (SS_aged), 30.07 ps (FF) | `make check-flat-timing` |
 | flat setup and hold, both levels together | 0 ps | setup -1.55 ps on 1 endpoint (func, SS_aged): `u_fifo0.head_q[75]` to `u_command_east.copy_data[75]`, which sign-off reads at +15.2 ps; hold met (+3.78 ps at FF); shift mode met | `make check-flat-timing` |
 | clock-trunk wire on the named layers | 95% | pipe 98.1% on M5-M6, top 97.7% on M6-M7 | pipe: `make check-layout-pipe` on its layout (unchanged since commit 91cff82); top: `make check-layout-top` |
@@ -67,6 +67,7 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts with the 
 | `make nsh_classifier_final` | the top from RTL to GDS, with the three timing ECO stages on its routed database (1,425 s, 891 s and 546 s at 8 threads beside other runs, at commit 1af19ea) |
 | `make handoff` | each level's GDS, LEF, Liberty at SS_aged, TT and FF, final netlist, SPEF by corner and SDC by mode, with the sign-off reports and the own checks' reports, in build/handoff (needs a whole sign-off run of each level on the final layouts) |
 | `make check-ir-top` | static drop of the routed top with each pipe's current drawn along its supply straps, on the instance powers of the top's last whole sign-off run (about 25 minutes; outside CI). It stands beside sign-off's drop check, whose model of a hardened block draws the current at the centres of its pin shapes |
+| `make check-clock-slew-pipe`, `make check-clock-slew-top` | the slew of every pin on a clock path of the level's routed netlist against the SDC's clock-path limit (`set_max_transition -clock_path`, 50 ps), both modes at SS_aged, TT and FF, on the parasitics of the level's last sign-off run; sign-off's electrical check does not judge that limit, and this check stands in for it. `make test-clock-slew` runs it on the cases in tests/cases/clock_slew |
 | `make check-flat-timing` | flat timing of the routed top with each pipe's netlist and parasitics, both modes, SS_aged and FF, with insertion delay and boundary skew (about 8 minutes and 25 GB; outside CI) |
 | `make own-checks` | every own check: reset simulation, equivalence, floorplan and scan, layout figures, scan shift, clock-path slew, flat timing and the top's drop with the pipes' current spread |
 | `make model` | the two protocol models of dispatch, credits, token drain and collector (outside CI) |
@@ -87,7 +88,7 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts with the 
 
 ## Open items
 
-Every check that does not pass stands in `signoff/pending` with its reason and figure. On the layout of commit 1af19ea (whole run 12 of the top and the own checks, runs/nsh_classifier_budgets.rst):
+Every sign-off check that does not pass stands in `signoff/pending` with its reason and figure; the clock-path transition misses, which sign-off does not report, are named below. On the layout of commit 1af19ea (whole run 12 of the top and the own checks, runs/nsh_classifier_budgets.rst):
 
 - Port-register skew at sign-off: 37.1 ps against 34.5 ps on 206 of `core_clk`'s 2,595 port registers, lane 2's port registers behind `u_port2.u_port_gate`. The third ECO stage gave that gate the LVT gate, whose enable setup is about 16 ps shorter, to mend the enable's miss; its clock-to-output is also about 10 ps shorter, and the gate step does not check the port registers' offset from their mean, which the registers behind it had at 21 ps early in the flow's reading before the swap. The fix in view is to hold the gate step to the port-register bounds of the second ECO stage, or to give the gate's output a delay cell that restores its registers' arrival; neither was built.
 - Flat timing (`make check-flat-timing`): 21 of 23 pass; insertion 725.7 ps to the latest SRAM clock pin and 691.8 ps to the latest flop against 650 ps, not back at the 716.0 ps of the layout of commit 2c6a3ce. The top's own tree is shaped around the configuration hold's branch down the clock channel (45.7 ps of skew at the tree builder's estimate, against 14.8 ps before the hold); a skew limit on the tree builder reached 9.0 ps but took its latency to 721 to 730 ps, and holding the register out of the tree builder did not let the first ECO stage close, so neither is in the flow. Flat setup reads -1.55 ps on one path inside the top, which sign-off reads at +15.2 ps, since flat timing takes the top's wires from the flow's own extraction.
@@ -95,5 +96,10 @@ Every check that does not pass stands in `signoff/pending` with its reason and f
 - Static drop: sign-off reads 13.36% on VDD and 12.49% on VSS at the pipes' centres, where it draws each pipe's current, and up to 9.1% and 9.5% in the top's own cells at the die's north corners. The own check, which spreads each pipe's current along its straps, reads 1.63% on VDD and 1.75% on VSS. On an earlier layout, with each pipe's current drawn at three points a strap, as sign-off draws it, the own check read 6.48% at sign-off's worst pipe node and 5.2% at sign-off's worst corner cell; the two analyses differ by about a factor of two on those nodes, which is not explained, so the row stays open, not 'tool:'. The SRAM power counted (118 mW a pipe against 49 mW from the specification's figures) makes the figures pessimistic.
 - A configuration command waits alone: lane 0 takes no packet while one waits, so back-to-back commands take about five cycles each without contention, and the configuration-heavy bench runs take more cycles than before (`config` 9,068 against 4,970 at 16 slots). At 8 slots the bench's `latency`, `workload` and `tlv_chains` runs fail on their 16-slot figures (an 18-cycle latency, full throughput, and the watchdog's 40,000 cycles, which `tlv_chains` passed on the RTL of commit 96e9e3c); `config_gap` passes there.
 - Mutants: two survivors at the top, `u_command_east.copy_data[461]` (a byte that every pipe ignores) and the reset of pipe 4's `res_valid` (hidden at the ports by the result registers' own reset). The pipe's survivor of the release run is caught by a directed round of the TLV chain test.
-- In the flow's own timing the leaf buffer that now stands at the clock channel's foot has 78.6 ps of transition at its input, against the constraints' 50 ps clock-path limit; sign-off's electrical check passes (its worst pin is a data pin at 94.7 ps against 100 ps). Giving that wire a driver of its own moved the first ECO stage far from closing in two trials.
-- No integration run of this commit was made; with the third ECO stage the top's build takes about 55 minutes at 8 threads.
+- Clock-path transition (known issues). The SDC holds every pin on a clock path to 50 ps; sign-off's electrical check does not judge that limit and passes both levels, and the own clock-path slew check (`make check-clock-slew-pipe`, `make check-clock-slew-top`, on the parasitics of `signoff run ... --only slack` on the layouts of commit 1af19ea) fails these items (runs/clock_path_slew.rst):
+  - `nsh_pipe:electrical:slew/func/SS_aged` and `nsh_pipe:electrical:slew/shift/SS_aged`: 29 of 7,377 clock-path pins over 50 ps, the worst `u_match.g_bank[1].u_sram.u_ram_clkbuf_0/A` and `u_match.g_bank[4].u_sram.u_ram_clkbuf_0/A` at 54.99 ps: the four SRAM clock feeds behind the tree's BUFx4 `clkbuf_4_4__f_core_clk`, two behind `clkbuf_4_5__f_core_clk`, and the BUFx8 at each of the 17 SRAM clock pins (50.78 to 53.38 ps at its output). TT and FF pass (worst 46.07 and 45.30 ps).
+  - `nsh_classifier:electrical:slew/func/SS_aged` and `nsh_classifier:electrical:slew/shift/SS_aged`: 31 of 19,200 clock-path pins over 50 ps, the worst `clkbuf_leaf_15_core_clk_spine143858/A` at 78.57 ps (the configuration hold's leaf at the clock channel's foot, 189.5 um from its driver in the spine) and `buf_clk_island144183/A` at 68.35 ps; the two clock ports (59.44 and 60.17 ps) and both island buffers' inputs, whose 101 um nets the SDC's port driver drives; and 24 tree buffer inputs and two clock pins on nets of 90 to 193 um between the pipes.
+  - `nsh_classifier:electrical:slew/func/TT` and `nsh_classifier:electrical:slew/shift/TT`: 9 pins over, the worst the same leaf at 73.59 ps and `clkbuf_7_3__f_buf_clk_spine143860/A` at 60.85 ps.
+  - `nsh_classifier:electrical:slew/func/FF` and `nsh_classifier:electrical:slew/shift/FF`: 9 pins over, the same two at 72.71 and 58.10 ps.
+  A repair of the pipe's SRAM feeds (driver sizing, BUFx12 at the pins, five repeaters) met the limit and passed the pipe's whole sign-off run, but its new timing view changed the top's placement, the top's tree builder then built `core_clk` 19 to 20 levels deep (634 to 649 ps), and no top build on it finished the first ECO stage, so neither level's repair is in the flow.
+- No integration run of this commit was made; the last one, of commit 42f5812, passed in 6,540 s.
