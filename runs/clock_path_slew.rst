@@ -59,10 +59,10 @@ The new timing view changed the top's synthesis and placement, and on them the t
 Changes tried on that placement, each read at the routed stage with the first ECO stage's extraction, which mirrors sign-off's:
 
 - A buffer at each clock pin's foot in the south strip, ahead of the island: the island buffers' inputs fell from 82 ps to 35 ps in the placement's estimate, and the trunk reached the channel's mouth at 123.4 ps against 120.2 ps.
-- The configuration hold's branch: about 176 um of M7 down the clock channel, 2.4 kOhm and 17.4 fF, reached its leaf at 79.8 ps. A rule three times as wide on that net read 80.4 ps. A repeater in the island, beside the trunk buffers, read 39.9 ps at the leaf as a BUFx6f (37.6 ps as a BUFx8, 54.1 ps as a BUFx4) on the global router's estimate; its current would join the trunk buffers' on the island's one M5 pair, where a BUFx24 leaf had once taken the own drop to 2.16% against 2.0% ("Top: the clock trees' balance, the island and the trunk layers, with the configuration hold"). Its drop was not measured.
+- The configuration hold's branch: about 176 um of M7 down the clock channel, 2.4 kOhm and 17.4 fF, reached its leaf at 79.8 ps. A rule of three times the width and twice the spacing on that net, routed again, read 80.4 ps. A repeater in the island, beside the trunk buffers, read 39.9 ps at the leaf as a BUFx6f (37.6 ps as a BUFx8, 54.1 ps as a BUFx4) on the global router's estimate; its current would join the trunk buffers' on the island's one M5 pair, where a BUFx24 leaf had once taken the own drop to 2.16% against 2.0% ("Top: the clock trees' balance, the island and the trunk layers, with the configuration hold"). Its drop was not measured.
 - A repair against the extracted wires in every round of the ECO stages: a cell that was sized up moved or was routed again worse, so that ``clkbuf_2_1_0__17455_/A`` went from 46.8 to 87.3 and 102.1 ps as its driver grew twice, and the first ECO stage read -122.1 ps after its first round.
 - A repair after the tree, on the global router's estimate, which reads the tree nets that detour round the pipes near their extracted figures (the placement's estimate read ``clkbuf_7_0_0``'s net at 29.4 ps, extraction at 51.9 ps, the router's estimate at 60.3 ps): with repeaters, the registers behind a repair cell came 111 ps later on average than the rest (mean late arrival 1,194 against 1,083 ps), and the second ECO stage found port registers 75 ps after their mean; sized alone (34 drivers), 4 to 6 pins stayed at 50.6 to 65.2 ps once routed, and the pipes' trunk reached 50.6 to 55.9 ps (BUFx16f) and 50.6 ps (BUFx24) on its first segment towards a column, under 40 ps with BUFx24 and three steps from a node to a column.
-- None of these builds finished its first ECO stage: with the repair sized alone at a tree distance of 70 um it ended on 235 routing faults in round 5 (-35.5 ps before that round), and at 90 um on 655 faults in round 2.
+- None of these builds finished its first ECO stage: with the repair sized alone at a tree distance of 70 um it stopped with unrouted nets after 235 routing faults in round 5 (-35.5 ps before that round), and at 90 um it still had 655 faults after three router calls in round 2, where it was stopped.
 
 What is still open
 ------------------
