@@ -64,6 +64,11 @@ Changes tried on that placement, each read at the routed stage with the first EC
 - A repair after the tree, on the global router's estimate, which reads the tree nets that detour round the pipes near their extracted figures (the placement's estimate read ``clkbuf_7_0_0``'s net at 29.4 ps, extraction at 51.9 ps, the router's estimate at 60.3 ps): with repeaters, the registers behind a repair cell came 111 ps later on average than the rest (mean late arrival 1,194 against 1,083 ps), and the second ECO stage found port registers 75 ps after their mean; sized alone (34 drivers), 4 to 6 pins stayed at 50.6 to 65.2 ps once routed, and the pipes' trunk reached 50.6 to 55.9 ps (BUFx16f) and 50.6 ps (BUFx24) on its first segment towards a column, under 40 ps with BUFx24 and three steps from a node to a column.
 - None of these builds finished its first ECO stage: with the repair sized alone at a tree distance of 70 um it stopped with unrouted nets after 235 routing faults in round 5 (-35.5 ps before that round), and at 90 um it still had 655 faults after three router calls in round 2, where it was stopped.
 
+Integration
+-----------
+
+``bash .ci/run`` on a clean clone of commit e839327, with an empty HOME, passed 25 of 25 steps in 4,928 s. It rebuilt both layouts with the signed-off DEFs (the md5 figures above), and its two clock-path slew steps failed the items above, each named in the README's open items, which the steps accept.
+
 What is still open
 ------------------
 
