@@ -57,51 +57,10 @@ foreach file [concat $libraries [list $netlist $spef] $sdc_files] {
   }
 }
 
-# libraries
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1 (shift mode), so the
-# gated trees would leave the clock network: the condition of the gate's falling arc is then
-# always true, which disables the unconditional arc. The copy drops that condition.
-if {[info commands suppress_message] ne ""} {
-  suppress_message STA 1212
-} else {
-  suppress_msg 1212
-}
-set views [file join $work liberty]
-file mkdir $views
-foreach library $libraries {
-  set channel [open $library rb]
-  set text [read $channel]
-  close $channel
-  if {[string match *.gz $library]} {
-    set text [zlib gunzip $text]
-  }
-  if {[string first clock_gating_integrated_cell $text] >= 0} {
-    set kept {}
-    set previous ""
-    set mended 0
-    foreach text_line [split $text \n] {
-      if {[regexp {^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;} $text_line]
-          && [regexp {timing_type\s*:\s*combinational_fall\s*;} $previous]} {
-        incr mended
-        continue
-      }
-      lappend kept $text_line
-      if {[string trim $text_line] ne ""} {
-        set previous $text_line
-      }
-    }
-    if {!$mended} {
-      abort "$library has clock gates, but none of their falling arcs has the expected condition"
-    }
-    set library [file join $views [file tail [regsub {\.gz$} $library ""]]]
-    set channel [open $library w]
-    puts -nonewline $channel [join $kept \n]
-    close $channel
-  }
-  if {[catch {read_liberty $library} message]} {
-    abort "read_liberty $library: $message"
-  }
-}
+# libraries, with the clock gates' Liberty mended for OpenSTA, so that the gated trees stay
+# in the clock network in the shift mode (checks/gate_liberty.tcl)
+source [file join $root checks gate_liberty.tcl]
+read_check_liberty $libraries [file join $work liberty]
 with_output_to_variable units { report_units }
 if {![regexp -line {^\s*time 1ps$} $units]} {
   abort "the session's time unit is not 1ps: [string trim [lindex [split $units \n] 0]]"
