@@ -102,4 +102,4 @@ Every sign-off check that does not pass stands in `signoff/pending` with its rea
   - `nsh_classifier:electrical:slew/func/TT` and `nsh_classifier:electrical:slew/shift/TT`: 9 pins over, the worst the same leaf at 73.59 ps and `clkbuf_7_3__f_buf_clk_spine143860/A` at 60.85 ps.
   - `nsh_classifier:electrical:slew/func/FF` and `nsh_classifier:electrical:slew/shift/FF`: 9 pins over, the same two at 72.71 and 58.10 ps.
   A repair of the pipe's SRAM feeds (driver sizing, BUFx12 at the pins, five repeaters) met the limit and passed the pipe's whole sign-off run, but its new timing view changed the top's placement, the top's tree builder then built `core_clk` 19 to 20 levels deep (634 to 649 ps), and no top build on it finished the first ECO stage, so neither level's repair is in the flow.
-- Integration: `bash .ci/run` on a clean clone of commit e839327 with an empty HOME passed 25 of 25 steps in 4,928 s, both layouts rebuilt with the signed-off DEFs; the commits after it change records only.
+- Integration: `bash .ci/run` on a clean clone of commit e839327 with an empty HOME passed 25 of 25 steps in 4,928 s, both layouts rebuilt with the signed-off DEFs; the commits after it change records and the own checks' reading of the clock-gate Liberty (clock-path slew and flat timing), and no integration run covers them.
