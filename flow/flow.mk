@@ -91,7 +91,7 @@ $(PIPE_RESULTS)/3_place.odb: $(PIPE_KEYS)/place.key | $(PIPE_RESULTS)/2_floorpla
 	$(call pipe-step,place,$(PIPE_ORFS_MAKE) do-place)
 
 # clock tree and its repair
-PIPE_CTS_INPUTS = flow/nsh_pipe/cts_pre.tcl flow/nsh_pipe/cts_post.tcl flow/common/clock_slew.tcl
+PIPE_CTS_INPUTS = flow/nsh_pipe/cts_pre.tcl flow/nsh_pipe/cts_post.tcl
 
 $(PIPE_KEYS)/cts.key: $(PIPE_KEYS)/place.key $(PIPE_CTS_INPUTS) FORCE
 	$(update-key)

@@ -43,21 +43,14 @@ foreach net [$block getNets] {
   }
 }
 
-# Each SRAM clock pin gets buffers of its own, fed near the leaf buffer nearest to it, so
-# that the SRAM is clocked with the registers around it. The pins lie at the far ends of
-# the channels, 27 to 95 um from an ungated leaf: the first buffer stands beside the leaf
-# and drives the way out, the second stands at the pin, and a feed longer than ::long_feed
-# gets a third half way, since its wire alone took the second buffer's input to 61 ps of
-# transition (g_bank[15], 95.3 um from its leaf, 121 um of wire) against the 50 ps that the
-# SDC allows a clock path. The feed taps the net one level above the leaf's input, so that
-# its own buffers take the time of the tree buffer that it skips: fed from the leaf's input,
-# the SRAMs came 34 ps after the latest register at the top's flat timing.
+# Each SRAM clock pin gets two buffers of its own, fed from the net of the leaf buffer
+# nearest to it, so that the SRAM is clocked with the registers around it. The pins lie
+# at the far ends of the channels, 80 to 85 um from an ungated leaf: the first buffer stands
+# beside the leaf and drives the way out, the second stands at the pin.
 # The row pieces beside an SRAM are fed by one VDD strap each, since the SRAM's halo
-# cuts the others. The second buffer, which drives only the pin, goes in as a small one and
-# stands on that strap, to keep the drop in the thin rails low; the clock-path slew repair
-# below sizes it up where the SRAM's 25 fF clock pin needs it.
-set memory_buffers [dict create 0 [lindex $::env(CTS_BUF_LIST) end] half BUFx16f_ASAP7_75t_L 1 BUFx8_ASAP7_75t_L]
-set ::long_feed 88.0
+# cuts the others. The second buffer, which drives only the pin, is a small one and stands
+# on that strap, to keep the drop in the thin rails low.
+set memory_buffers [list [lindex $::env(CTS_BUF_LIST) end] BUFx8_ASAP7_75t_L]
 set straps {}
 foreach wire [[$block findNet VDD] getSWires] {
   foreach box [$wire getWires] {
@@ -118,23 +111,12 @@ foreach item $::memory_clock_pins {
     }
   }
 
-  # the net one level above the leaf's input
   set net [[$nearest findITerm A] getNet]
-  set parent [driver_of $net]
-  if {$parent ne "" && [string match BUF* [[$parent getMaster] getName]]} {
-    set net [[$parent findITerm A] getNet]
-  }
   set name "[[$pin getInst] getName]_clkbuf"
-  set second_master [[ord::get_db] findMaster [dict get $memory_buffers 1]]
+  set second_master [[ord::get_db] findMaster [lindex $memory_buffers 1]]
   set second_x [expr {[nearest_strap $straps $halos $pin_x $pin_y] - [$second_master getWidth] / 2}]
-  lassign [$nearest getLocation] leaf_x leaf_y
-  set stages [list 0 [list $leaf_x $leaf_y]]
-  if {$nearest_distance * $to_um > $::long_feed} {
-    lappend stages half [list [expr {($leaf_x + $second_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]]
-  }
-  lappend stages 1 [list $second_x $pin_y]
-  foreach {stage place} $stages {
-    set master [[ord::get_db] findMaster [dict get $memory_buffers $stage]]
+  foreach stage {0 1} place [list [$nearest getLocation] [list $second_x $pin_y]] {
+    set master [[ord::get_db] findMaster [lindex $memory_buffers $stage]]
     set buffer [odb::dbInst_create $block $master "${name}_$stage"]
     $buffer setLocation {*}[lmap value $place { expr {int($value)} }]
     $buffer setPlacementStatus PLACED
@@ -157,16 +139,6 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Clock-path slews (flow/common/clock_slew.tcl): the SRAM feeds load the tree's nets that
-# they tap, and each SRAM clock pin is a large load. Drivers are sized up only, since a
-# repeater would delay the registers behind it against the rest of the tree. The target lies
-# 5 ps below the SDC's limit; the placement's estimate reads these nets' slews above their
-# extracted ones, except the long feeds', which the third buffer above holds.
-source [file join [file dirname [info script]] .. common clock_slew.tcl]
-repair_clock_slew 45 $::env(CTS_BUF_LIST) {estimate_parasitics -placement} clock_slew 8 0
-detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
