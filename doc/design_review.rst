@@ -125,7 +125,7 @@ The plan was reviewed before design work by readers who had no part in it and we
    * - A6
      - The configuration hold stands alone in the south strip under the clock channel, and the core clock's tree builder shaped the whole tree around its branch down the channel: 45.7 ps of skew at its estimate against 14.8 ps without the hold, a leaf buffer in the clock buffer island, and the dispatch stages' ungated registers 35 to 45 ps before their gated ones. The clock balance's fixed delay cells then overshot and delayed the pipes' trunk as well, by 36 ps.
      - serious
-     - The balance sizes one delay cell at the early tree's root only; the island keeps only the trunk's two buffers; the short trunk nets are held to M6 and M7; the second ECO stage delays the clocks of registers whose inputs still miss, and of registers at the pipes' pins that end more than 30 ps before the mean of those registers. Flat insertion fell from 764.0 to 725.7 ps and boundary skew from 116.62 to 57.60 ps, within its 60 ps limit, against 716.0 and 61.39 ps before the hold. Open: the tree's skew with the hold in it, and with it the insertion, 9.7 ps over its figure before the hold. With the hold held out of the tree builder and fed afterwards, the tree read 11.3 ps of skew, but the first ECO stage did not close on the trees that this gave; a skew limit of 20 ps on the tree builder gave 9.0 ps of skew at 721 to 730 ps of latency.
+     - The balance sizes one delay cell at the early tree's root only; the island keeps only the trunk's two buffers; the short trunk nets are held to M6 and M7; the second ECO stage delays the clocks of registers whose inputs still miss, and of registers at the pipes' pins that end more than 30 ps before the mean of those registers. Flat insertion fell from 764.0 to 725.7 ps and boundary skew from 116.62 to 57.60 ps, within its 60 ps limit, against 716.0 and 61.39 ps before the hold. Open: the tree's skew with the hold in it, and with it the insertion, 9.7 ps over its figure before the hold. With the hold held out of the tree builder and fed afterwards, the tree read 11.3 ps of skew, but the first ECO stage did not close on the trees that this gave; fed by a delay line from the clock's foot, with the ECO rounds ripping up the nets of routing faults, the tops of the second clock-path round closed their ECO stages but missed sign-off setup by 6.2 to 6.6 ps and read 730.1 and 741.0 ps of flat insertion (Clock-path transition at both levels, The second round); a skew limit of 20 ps on the tree builder gave 9.0 ps of skew at 721 to 730 ps of latency.
      - ``make check-flat-timing``, ``make check-ir-top`` and ``make check-layout-top`` on the layout of commit 1af19ea, and whole run 12 of the top (Top: port budgets on the final tree, surplus hold cells, port and boundary balance, and the island's fill)
    * - A7
      - Both levels' SDC hold clock paths to 50 ps of transition, which sign-off's electrical check does not judge. The pipe's SRAM clock feeds load a tree net behind a BUFx4 to 54.99 ps, and a BUFx8 drives each SRAM's 25 fF clock pin at up to 53.38 ps; in the top the clock ports' 101 um nets to the island, the configuration hold's 190 um branch down the clock channel and tree nets of up to 193 um between the pipes reach up to 78.57 ps (31 pins at ``SS_aged``, 9 at TT and FF).

@@ -426,5 +426,35 @@ Each row is a run that decided something. Slack is at ``SS_aged`` for setup and 
      - 235 and 655
      -
      - clock_path_slew.rst
+   * - pipe clock-slew trial 2
+     - ``nsh_pipe``
+     - commit 4137e6d (reverted in e1a6af2): SRAM feeds tap one level above their leaf, a third buffer on feeds over 88 um, clock drivers sized up to 45 ps; ``signoff run -j 4 --record``; own clock-path slew 6 of 6; not kept
+     - +22.95 (sign-off)
+     - 0 (sign-off)
+     - +11.0 (sign-off)
+     - unchanged
+     - 0
+     - 6,587 (cells)
+     - clock_path_slew.rst
+   * - top on the trial pipe 2
+     - ``nsh_classifier``
+     - the top trial patch of the second round on the pipe of commit 4137e6d; ``signoff run --only slack,clocks``; ``make check-flat-timing`` (setup -56.63 ps, boundary skew 124.80 ps); not kept
+     - -6.63 (sign-off)
+     - -18.3 (sign-off)
+     - +5.6 (sign-off)
+     - 2,599
+     - 0
+     -
+     - clock_path_slew.rst
+   * - top on the signed-off pipe, second round
+     - ``nsh_classifier``
+     - the top trial patch of the second round on the pipe of commit e1a6af2; ``signoff run --only slack``; ``make check-flat-timing`` (setup -27.42 ps, insertion 741.00 ps); not kept
+     - -6.18 (sign-off)
+     - -114.8 (sign-off)
+     - +4.55 (sign-off)
+     - 790
+     - 0
+     -
+     - clock_path_slew.rst
 
 Sign-off figures are also in ``runs/signoff.csv``, written by ``signoff run --record``.

@@ -90,8 +90,8 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts with the 
 
 Every sign-off check that does not pass stands in `signoff/pending` with its reason and figure; the clock-path transition misses, which sign-off does not report, are named below. On the layout of commit 1af19ea (whole run 12 of the top and the own checks, runs/nsh_classifier_budgets.rst):
 
-- Port-register skew at sign-off: 37.1 ps against 34.5 ps on 206 of `core_clk`'s 2,595 port registers, lane 2's port registers behind `u_port2.u_port_gate`. The third ECO stage gave that gate the LVT gate, whose enable setup is about 16 ps shorter, to mend the enable's miss; its clock-to-output is also about 10 ps shorter, and the gate step does not check the port registers' offset from their mean, which the registers behind it had at 21 ps early in the flow's reading before the swap. The fix in view is to hold the gate step to the port-register bounds of the second ECO stage, or to give the gate's output a delay cell that restores its registers' arrival; neither was built.
-- Flat timing (`make check-flat-timing`): 21 of 23 pass; insertion 725.7 ps to the latest SRAM clock pin and 691.8 ps to the latest flop against 650 ps, not back at the 716.0 ps of the layout of commit 2c6a3ce. The top's own tree is shaped around the configuration hold's branch down the clock channel (45.7 ps of skew at the tree builder's estimate, against 14.8 ps before the hold); a skew limit on the tree builder reached 9.0 ps but took its latency to 721 to 730 ps, and holding the register out of the tree builder did not let the first ECO stage close, so neither is in the flow. Flat setup reads -1.55 ps on one path inside the top, which sign-off reads at +15.2 ps, since flat timing takes the top's wires from the flow's own extraction.
+- Port-register skew at sign-off: 37.1 ps against 34.5 ps on 206 of `core_clk`'s 2,595 port registers, lane 2's port registers behind `u_port2.u_port_gate`. The third ECO stage gave that gate the LVT gate, whose enable setup is about 16 ps shorter, to mend the enable's miss; its clock-to-output is also about 10 ps shorter, and the gate step does not check the port registers' offset from their mean, which the registers behind it had at 21 ps early in the flow's reading before the swap. A gate step held to the port-register bound is in the top trial patch of the second clock-path round (runs/clock_path_slew.rst); on the trial top built with it on the repaired pipe the skew met at every corner (26.99 ps at func SS_aged), but that top missed setup, so the step is not in the flow.
+- Flat timing (`make check-flat-timing`): 21 of 23 pass; insertion 725.7 ps to the latest SRAM clock pin and 691.8 ps to the latest flop against 650 ps, not back at the 716.0 ps of the layout of commit 2c6a3ce. The top's own tree is shaped around the configuration hold's branch down the clock channel (45.7 ps of skew at the tree builder's estimate, against 14.8 ps before the hold); a skew limit on the tree builder reached 9.0 ps but took its latency to 721 to 730 ps, and with the register held out of the tree builder and fed by a delay line from the clock's foot, the second clock-path round's trial tops read 730.1 and 741.0 ps and missed setup (runs/clock_path_slew.rst), so neither is in the flow. Flat setup reads -1.55 ps on one path inside the top, which sign-off reads at +15.2 ps, since flat timing takes the top's wires from the flow's own extraction.
 - Margins: in whole run 12 setup has +1.2 ps and 30 input paths less than +5 ps, and hold +3.4 ps.
 - Static drop: sign-off reads 13.36% on VDD and 12.49% on VSS at the pipes' centres, where it draws each pipe's current, and up to 9.1% and 9.5% in the top's own cells at the die's north corners. The own check, which spreads each pipe's current along its straps, reads 1.63% on VDD and 1.75% on VSS. On an earlier layout, with each pipe's current drawn at three points a strap, as sign-off draws it, the own check read 6.48% at sign-off's worst pipe node and 5.2% at sign-off's worst corner cell; the two analyses differ by about a factor of two on those nodes, which is not explained, so the row stays open, not 'tool:'. The SRAM power counted (118 mW a pipe against 49 mW from the specification's figures) makes the figures pessimistic.
 - A configuration command waits alone: lane 0 takes no packet while one waits, so back-to-back commands take about five cycles each without contention, and the configuration-heavy bench runs take more cycles than before (`config` 9,068 against 4,970 at 16 slots). At 8 slots the bench's `latency`, `workload` and `tlv_chains` runs fail on their 16-slot figures (an 18-cycle latency, full throughput, and the watchdog's 40,000 cycles, which `tlv_chains` passed on the RTL of commit 96e9e3c); `config_gap` passes there.
@@ -101,5 +101,5 @@ Every sign-off check that does not pass stands in `signoff/pending` with its rea
   - `nsh_classifier:electrical:slew/func/SS_aged` and `nsh_classifier:electrical:slew/shift/SS_aged`: 31 of 19,200 clock-path pins over 50 ps, the worst `clkbuf_leaf_15_core_clk_spine143858/A` at 78.57 ps (the configuration hold's leaf at the clock channel's foot, 189.5 um from its driver in the spine) and `buf_clk_island144183/A` at 68.35 ps; the two clock ports (59.44 and 60.17 ps) and both island buffers' inputs, whose 101 um nets the SDC's port driver drives; and 24 tree buffer inputs and two clock pins on nets of 90 to 193 um between the pipes.
   - `nsh_classifier:electrical:slew/func/TT` and `nsh_classifier:electrical:slew/shift/TT`: 9 pins over, the worst the same leaf at 73.59 ps and `clkbuf_7_3__f_buf_clk_spine143860/A` at 60.85 ps.
   - `nsh_classifier:electrical:slew/func/FF` and `nsh_classifier:electrical:slew/shift/FF`: 9 pins over, the same two at 72.71 and 58.10 ps.
-  A repair of the pipe's SRAM feeds (driver sizing, BUFx12 at the pins, five repeaters) met the limit and passed the pipe's whole sign-off run, but its new timing view changed the top's placement, the top's tree builder then built `core_clk` 19 to 20 levels deep (634 to 649 ps), and no top build on it finished the first ECO stage, so neither level's repair is in the flow.
+  Two rounds of repair are recorded in runs/clock_path_slew.rst, and neither is in the flow. In the second, the pipe met the limit (worst 46.37 ps) and passed its whole sign-off run, but its view's shortest clock-tree path fell from 201.0 to 173.4 ps, to which the top balances its registers; the top built on it, with foot buffers at the clock pins, a delay line for the configuration hold and clock drivers sized after the tree, missed sign-off setup by 6.63 ps and flat boundary skew by 64.8 ps, and the same top on the signed-off pipe missed setup by 6.18 ps and kept 14 clock-path pins over the limit. The trial flows are `runs/trials/clock_path_round2_pipe.patch` and `runs/trials/clock_path_round2_top.patch`, outside the build and CI, which apply with `git apply` at commit e1a6af2.
 - Integration: `bash .ci/run` on a clean clone of commit e839327 with an empty HOME passed 25 of 25 steps in 4,928 s, both layouts rebuilt with the signed-off DEFs; the commits after it change records and the own checks' reading of the clock-gate Liberty (clock-path slew and flat timing), and no integration run covers them.
