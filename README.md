@@ -102,4 +102,4 @@ Every sign-off check that does not pass stands in `signoff/pending` with its rea
   - `nsh_classifier:electrical:slew/func/TT` and `nsh_classifier:electrical:slew/shift/TT`: 9 pins over, the worst the same leaf at 73.59 ps and `clkbuf_7_3__f_buf_clk_spine143860/A` at 60.85 ps.
   - `nsh_classifier:electrical:slew/func/FF` and `nsh_classifier:electrical:slew/shift/FF`: 9 pins over, the same two at 72.71 and 58.10 ps.
   Two rounds of repair are recorded in runs/clock_path_slew.rst, and neither is in the flow. In the second, the pipe met the limit (worst 46.37 ps) and passed its whole sign-off run, but its view's shortest clock-tree path fell from 201.0 to 173.4 ps, to which the top balances its registers; the top built on it, with foot buffers at the clock pins, a delay line for the configuration hold and clock drivers sized after the tree, missed sign-off setup by 6.63 ps and flat boundary skew by 64.8 ps, and the same top on the signed-off pipe missed setup by 6.18 ps and kept 14 clock-path pins over the limit. The trial flows are `runs/trials/clock_path_round2_pipe.patch` and `runs/trials/clock_path_round2_top.patch`, outside the build and CI, which apply with `git apply` at commit e1a6af2.
-- Integration: `bash .ci/run` on a clean clone of commit e839327 with an empty HOME passed 25 of 25 steps in 4,928 s, both layouts rebuilt with the signed-off DEFs; the commits after it change records and the own checks' reading of the clock-gate Liberty (clock-path slew and flat timing), and no integration run covers them.
+- Integration: `bash .ci/run` on a clean clone of commit 144115c with an empty HOME passed 25 of 25 steps in about 3,780 s, both layouts rebuilt with the signed-off DEFs; the commit after it changes this line alone.
