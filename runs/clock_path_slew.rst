@@ -89,6 +89,35 @@ The top on the repaired pipe (final DEF md5 a4cf1c5c...)
 The top on the signed-off pipe (final DEF md5 eb286bc6...)
   On the placement of commit 1af19ea (global routing 790 tracks of overflow), the tree was built at 75 um (595.1 ps to the latest register). The first ECO stage met up to 595 routing faults a round, each cleared by the rip-up, and ended at -25.1 ps, -3,588.5 ps in all (lanes 0 and 1's data inputs, about 17 ps short, where the second stage could not delay their port gates without putting their registers 39 and 55 ps after the port registers' mean); the third stage ended at -18.0 ps in the flow's reading (the configuration hold's paths to the ready pins and two result registers' paths into the merge). ``signoff run ... --only slack --out build/so_top_z``: setup -6.18 ps on 81 endpoints (``scan_in[59]`` to ``u_dispatch0.in_data[162]`` SI), hold +4.55 ps. The own clock-path slew check: 14 pins over at ``SS_aged``, worst ``clkbuf_3_4__f__17458_/A`` 100.47 ps and ``clkbuf_3_5__f__17458_/A`` 87.26 ps, the trees behind ``u_fifo1``'s clock gates in the spine; 13 at TT and FF. ``make check-flat-timing``: setup -27.42 ps on 449 endpoints, insertion 741.00 ps, boundary skew 61.52 ps at ``SS_aged`` against 60 ps; the clock's arrival at the pipe pins was not read apart, and the foot buffer, one stage more on every path from the pin, is the likely cause of the insertion.
 
+Report excerpts of the second round
+  The pipe of commit 4137e6d, ``signoff run signoff/nsh_pipe.toml -j 4 --record``::
+
+    SIGNOFF PASS nsh_pipe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  The top on that pipe, ``signoff run signoff/nsh_classifier.toml --only slack,clocks --out build/so_top_new``::
+
+    FAIL  slack        35 of 36 items passed, 564 s
+            fail setup/func/SS_aged: -0.00663 ns (at least 0), u_fifo3.slot0_q[131]$_DFF_P_/QN to u_fifo0.slot1_q[324]$_DFF_P_/SI; 6 of 37741 endpoints miss, by 0.01825 ns in all
+    port_skew/func/SS_aged/core_clk pass 0.026985 ns (at most 0.03448), u_dispatch0.in_data[421]$_DFF_P_/CLK at 0.5902, mean 0.5632; 0 of 2595 port registers over
+
+  Its own checks (``checks/clock_slew.sh nsh_classifier`` on those parasitics, ``make check-flat-timing``)::
+
+    FAIL nsh_classifier:electrical:slew/func/SS_aged: 9 of 19218 clock-path pins over the SDC's limit of 50 ps; worst clkbuf_2_1_0__17455_/A 68.21 ps, clkbuf_2_0_0__17455_/A 67.53 ps
+    FAIL setup/func/SS_aged: wns -56.63 ps, tns -47375.46 ps, 1836 violating endpoints
+    FAIL insertion/func/SS_aged: max 730.11 ps (limit 650.00), min 388.29 ps over 68072 clock pins of core_clk
+    FAIL boundary_skew/func/SS_aged: max |skew| 124.80 ps (limit 60.00) over 5034 register pairs through 5016 pipe pins
+
+  The top on the signed-off pipe, ``signoff run signoff/nsh_classifier.toml --only slack --out build/so_top_z``, and its own checks::
+
+    FAIL  slack        35 of 36 items passed, 545 s
+            fail setup/func/SS_aged: -0.006182 ns (at least 0), scan_in[59] to u_dispatch0.in_data[162]$_DFF_P_/SI; 81 of 37741 endpoints miss, by 0.1148 ns in all
+    FAIL nsh_classifier:electrical:slew/func/SS_aged: 14 of 19554 clock-path pins over the SDC's limit of 50 ps; worst clkbuf_3_4__f__17458_/A 100.47 ps, clkbuf_3_5__f__17458_/A 87.26 ps
+    FAIL setup/func/SS_aged: wns -27.42 ps, tns -2412.37 ps, 449 violating endpoints
+    FAIL insertion/func/SS_aged: max 741.00 ps (limit 650.00), min 421.77 ps over 68072 clock pins of core_clk
+    FAIL boundary_skew/func/SS_aged: max |skew| 61.52 ps (limit 60.00) over 5034 register pairs through 5016 pipe pins
+
+  No layout picture of the trial tops is kept: neither layout was kept, and the pictures in runs/ are of the delivered layouts.
+
 Integration
 -----------
 

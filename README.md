@@ -101,5 +101,5 @@ Every sign-off check that does not pass stands in `signoff/pending` with its rea
   - `nsh_classifier:electrical:slew/func/SS_aged` and `nsh_classifier:electrical:slew/shift/SS_aged`: 31 of 19,200 clock-path pins over 50 ps, the worst `clkbuf_leaf_15_core_clk_spine143858/A` at 78.57 ps (the configuration hold's leaf at the clock channel's foot, 189.5 um from its driver in the spine) and `buf_clk_island144183/A` at 68.35 ps; the two clock ports (59.44 and 60.17 ps) and both island buffers' inputs, whose 101 um nets the SDC's port driver drives; and 24 tree buffer inputs and two clock pins on nets of 90 to 193 um between the pipes.
   - `nsh_classifier:electrical:slew/func/TT` and `nsh_classifier:electrical:slew/shift/TT`: 9 pins over, the worst the same leaf at 73.59 ps and `clkbuf_7_3__f_buf_clk_spine143860/A` at 60.85 ps.
   - `nsh_classifier:electrical:slew/func/FF` and `nsh_classifier:electrical:slew/shift/FF`: 9 pins over, the same two at 72.71 and 58.10 ps.
-  Two rounds of repair are recorded in runs/clock_path_slew.rst, and neither is in the flow. In the second, the pipe met the limit (worst 46.37 ps) and passed its whole sign-off run, but its view's shortest clock-tree path fell from 201.0 to 173.4 ps, to which the top balances its registers; the top built on it, with foot buffers at the clock pins, a delay line for the configuration hold and clock drivers sized after the tree, missed sign-off setup by 6.63 ps and flat boundary skew by 64.8 ps, and the same top on the signed-off pipe missed setup by 6.18 ps and kept 14 clock-path pins over the limit. The trial flows are `runs/trials/clock_path_round2_pipe.patch` and `runs/trials/clock_path_round2_top.patch`, outside the build and CI, which apply with `git apply` at commit e1a6af2.
-- Integration: `bash .ci/run` on a clean clone of commit 144115c with an empty HOME passed 25 of 25 steps in about 3,780 s, both layouts rebuilt with the signed-off DEFs; the commit after it changes this line alone.
+  Two rounds of repair are recorded in runs/clock_path_slew.rst, and neither is in the flow. In the second, the pipe of commit 4137e6d met the limit (worst 46.37 ps, `make check-clock-slew-pipe` on its parasitics) and passed its whole sign-off run (`signoff run signoff/nsh_pipe.toml -j 4 --record`), but its view's shortest clock-tree path fell from 201.0 to 173.4 ps, to which the top balances its registers; the top built on it, with foot buffers at the clock pins, a delay line for the configuration hold and clock drivers sized after the tree, missed sign-off setup by 6.63 ps (`signoff run ... --only slack,clocks`) and flat boundary skew by 64.8 ps (`make check-flat-timing`), and the same top on the signed-off pipe of commit e1a6af2 missed setup by 6.18 ps (`signoff run ... --only slack`) and kept 14 clock-path pins over the limit. The trial flows are `runs/trials/clock_path_round2_pipe.patch` and `runs/trials/clock_path_round2_top.patch`, outside the build and CI, which apply with `git apply` at commit e1a6af2.
+- Integration: `bash .ci/run` on a clean clone of commit 144115c with an empty HOME passed 25 of 25 steps in about 3,780 s, both layouts rebuilt with the signed-off DEFs; the commits after it change records and the README's text alone.
